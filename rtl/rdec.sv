@@ -137,6 +137,7 @@ module rdec
   logic [3:0]            in_error_code;
   logic [TAG_W-1:0]      in_error_tag;
   logic [N_LT_W-1:0]     in_error_n_lt;
+  logic [N_LT_W-1:0]     frame_n_lt;
   logic                  llr_we;
   logic [LLR_ADDR_W-1:0] llr_waddr;
   logic [LLR_WORD_W-1:0] llr_wdata;
@@ -225,6 +226,7 @@ module rdec
     .in_error_code    (in_error_code),
     .in_error_tag     (in_error_tag),
     .in_error_n_lt    (in_error_n_lt),
+    .frame_n_lt       (frame_n_lt),
     .seq_idle         (seq_idle),
     .core_busy        (core_busy),
     .cfg_early_stop   (cfg_early_stop),
@@ -284,7 +286,7 @@ module rdec
     .test_mode     (test_mode),
     .hdr_accept    (hdr_accept),
     .hdr_seed      (hdr_seed),
-    .hdr_n_lt      (hdr_n_lt),
+    .frame_n_lt    (frame_n_lt),
     .cfg_partition (cfg_partition),
     .restart       (rg_restart),
     .lt_issue      (lt_issue),
@@ -308,8 +310,7 @@ module rdec
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
     .test_mode     (test_mode),
-    .hdr_accept    (hdr_accept),
-    .hdr_n_lt      (hdr_n_lt),
+    .frame_n_lt    (frame_n_lt),
     .llr_we        (llr_we),
     .llr_waddr     (llr_waddr),
     .llr_wdata     (llr_wdata),

@@ -10,8 +10,7 @@ module rdec_llr_window
   input  logic                                      rst_n,
   input  logic                                      test_mode,
 
-  input  logic                                      hdr_accept,
-  input  logic [N_LT_W-1:0]                         hdr_n_lt,
+  input  logic [N_LT_W-1:0]                         frame_n_lt,
 
   input  logic                                      llr_we,
   input  logic [LLR_ADDR_W-1:0]                     llr_waddr,
@@ -49,7 +48,6 @@ module rdec_llr_window
   // fill_q is the window count F for the cycle in which the decision's
   // addresses reach the pins. A word is read whenever the count after this
   // cycle's consumption leaves room for 21 more.
-  logic [N_LT_W-1:0]        n_lt_q;
   logic [6:0]               fill_q;
   logic [LLR_ADDR_W-1:0]    next_word_q;
   logic signed [N_LT_W+1:0] llrs_left_q;
@@ -64,12 +62,6 @@ module rdec_llr_window
   logic                     more;
   logic                     read;
 
-  always_ff @(posedge clk) begin
-    if (hdr_accept) begin
-      n_lt_q <= hdr_n_lt;
-    end
-  end
-
   // Both outcomes of the issue decision are formed from registers, and the
   // late lt_issue from the sequencer only selects between them.
   assign win_ready  = fill_q >= {1'b0, head_cons};
@@ -79,7 +71,7 @@ module rdec_llr_window
   assign room_kept  = fill_kept <= READ_LIMIT;
   assign fill_after = lt_issue ? fill_taken : fill_kept;
   assign word_base  = iter_start ? '0 : next_word_q;
-  assign llrs_base  = iter_start ? (N_LT_W+2)'(n_lt_q) : llrs_left_q;
+  assign llrs_base  = iter_start ? (N_LT_W+2)'(frame_n_lt) : llrs_left_q;
   assign more       = llrs_base > 0;
   assign read       = decode_active & (lt_issue ? room_taken : room_kept) & more;
 

@@ -12,7 +12,7 @@ module rdec_rowgen
 
   input  logic                                            hdr_accept,
   input  logic [SEED_W-1:0]                               hdr_seed,
-  input  logic [N_LT_W-1:0]                               hdr_n_lt,
+  input  logic [N_LT_W-1:0]                               frame_n_lt,
   input  logic [PARTITION_ENTRIES-1:0][PARTITION_W-1:0]   cfg_partition,
 
   input  logic                                            restart,
@@ -62,7 +62,6 @@ module rdec_rowgen
   // --------------------------------------------------------------------------
 
   logic [SEED_W-1:0]                             seed_q;
-  logic [N_LT_W-1:0]                             n_lt_q;
   logic [PARTITION_ENTRIES-1:0][PARTITION_W-1:0] partition_q;
 
   logic config_clk;
@@ -76,7 +75,6 @@ module rdec_rowgen
 
   always_ff @(posedge config_clk) begin
     seed_q      <= hdr_seed;
-    n_lt_q      <= hdr_n_lt;
     partition_q <= cfg_partition;
   end
 
@@ -278,7 +276,7 @@ module rdec_rowgen
 
   always_ff @(posedge pipe_clk) begin
     if (restart) begin
-      left_q   <= 16'(n_lt_q);
+      left_q   <= 16'(frame_n_lt);
       remain_q <= 6'd63;
     end else if (count_valid_q) begin
       left_q   <= left_next;

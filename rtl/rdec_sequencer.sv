@@ -17,6 +17,7 @@ module rdec_sequencer
   input  logic [3:0]                             in_error_code,
   input  logic [TAG_W-1:0]                       in_error_tag,
   input  logic [N_LT_W-1:0]                      in_error_n_lt,
+  output logic [N_LT_W-1:0]                      frame_n_lt,
   output logic                                   seq_idle,
   output logic                                   core_busy,
 
@@ -312,8 +313,11 @@ module rdec_sequencer
     end
   end
 
-  assign beta_lt  = beta_lt_q;
-  assign beta_pre = beta_pre_q;
+  // The frame's LT symbol count is held here alone; the row generator and
+  // the LLR window read this copy
+  assign frame_n_lt = n_lt_q;
+  assign beta_lt    = beta_lt_q;
+  assign beta_pre   = beta_pre_q;
 
   // --------------------------------------------------------------------------
   // Posterior clear
