@@ -648,12 +648,16 @@ each reset synchronizer passes its port straight through.
 The outline is sized for the routed design, not for the synthesized netlist.
 The rule is::
 
-    core area = (1.15 x (A_synth + A_scan) + A_hold + A_shift + A_tap + A_macro) / 0.54
+    core area = (0.97 x (A_synth + A_scan) + A_hold + A_shift + A_tap + A_macro) / 0.54
 
 with a 1.5:1 die, wider than tall, and a core margin of 2.16 um on every side.
 A_synth is the synthesized cell area and A_scan the growth from swapping
-flops for scan flops. The factor 1.15 covers timing repair, the clock tree and
-placement growth. A_hold is four BUFx2 (0.073 um2 each) at each of the 1,026
+flops for scan flops. The factor was 1.15 in runs P1 to R1, an allowance for
+timing repair, the clock tree and placement growth. Run R1 measured it: its
+routed cells, clock and hold buffers included, took 10,261 um2 against
+9,920.7 um2 synthesized and scan-swapped plus the 643.8 um2 of the hold terms
+below, so repair's downsizing more than paid for the tree, and the factor is
+now (10,261 - 643.8) / 9,920.7 = 0.97. A_hold is four BUFx2 (0.073 um2 each) at each of the 1,026
 driven macro inputs, because the macros need 50 ps of hold at every corner.
 A_shift is one BUFx2 for every three flops for hold on the shift paths. A_tap
 covers the tap cells at a 25 um spacing in every row, and A_macro is

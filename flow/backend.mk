@@ -11,7 +11,7 @@ KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 export BE_THREADS
 
-.PHONY: cts grt route fill final views picture
+.PHONY: cts grt route eco fill final views picture
 
 # ----------------------------------------------------------------------------
 # Stage results
@@ -20,6 +20,8 @@ export BE_THREADS
 CTS_ODB     := $(FLOW_OUT)/cts/rdec_cts.odb
 GRT_ODB     := $(FLOW_OUT)/grt/rdec_grt.odb
 ROUTE_ODB   := $(FLOW_OUT)/route/rdec_route.odb
+ROUTE_SPEF  := $(FLOW_OUT)/eco/rdec_route.spef
+ECO_ODB     := $(FLOW_OUT)/eco/rdec_eco.odb
 FILL_ODB    := $(FLOW_OUT)/final/rdec_fill.odb
 FINAL_ODB   := $(FLOW_OUT)/final/rdec_final.odb
 FINAL_DEF   := $(FLOW_OUT)/final/rdec_final.def
@@ -30,6 +32,7 @@ VIEWS_DIR   := $(FLOW_OUT)/views
 cts:   $(CTS_ODB)
 grt:   $(GRT_ODB)
 route: $(ROUTE_ODB)
+eco:   $(ECO_ODB)
 fill:  $(FILL_ODB)
 final: $(FINAL_ODB) $(FINAL_GDS) $(FINAL_V)
 
@@ -52,6 +55,9 @@ export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 export SETUP_MARGIN_PS      := 10
 export HOLD_MARGIN_PS       := 10
 export GRT_HOLD_MARGIN_PS   := 3
+export ECO_HOLD_MARGIN_PS   := 3
+export ECO_SWAP_SETUP_PS    := 40
+export ECO_SWAP_ROUNDS      := 8
 export CTS_CLUSTER_SIZE     := 24
 export CTS_CLUSTER_DIAMETER := 40
 export CTS_MACRO_BUFFER     := BUFx12f_ASAP7_75t_L
@@ -63,6 +69,8 @@ export FILL_CELLS           := $(foreach vt,$(VT_MAP) $(VT_EXTRA),FILLER_ASAP7_7
 CTS_SETTINGS := $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_MACRO_BUFFER) $(CTS_PORT_BUFFER) \
                 $(DONT_USE_CELLS)
 GRT_SETTINGS := $(SETUP_MARGIN_PS) $(GRT_HOLD_MARGIN_PS) $(GRT_ADJUSTMENTS) $(DONT_USE_CELLS)
+ECO_SETTINGS := $(ECO_HOLD_MARGIN_PS) $(ECO_SWAP_SETUP_PS) $(ECO_SWAP_ROUNDS) $(GRT_ADJUSTMENTS) \
+                $(DRT_END_ITER) $(DONT_USE_CELLS)
 BE_COMMON    := $(FUNC_SDC) $(FLOW_DIR)/corners.tcl
 
 # ----------------------------------------------------------------------------
@@ -105,16 +113,32 @@ $(ROUTE_ODB): $(FLOW_OUT)/route/inputs.sha
 	    $(BE_OPENROAD) $(FLOW_DIR)/drt.tcl)
 
 # ----------------------------------------------------------------------------
-# 9. Fill, final database, GDS
+# 9. Hold-fix ECO on the routed database (parasitics in a session of their own)
 # ----------------------------------------------------------------------------
 
-$(FLOW_OUT)/final/fill.sha: $(ROUTE_ODB) FORCE
-	$(call stamp,$(ROUTE_ODB) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/fill.tcl,"$(FILL_CELLS)")
+$(FLOW_OUT)/eco/inputs.sha: $(ROUTE_ODB) FORCE
+	$(call stamp,$(ROUTE_ODB) $(BE_COMMON) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl,"$(ECO_SETTINGS)")
+
+$(ECO_ODB): $(FLOW_OUT)/eco/inputs.sha
+	@mkdir -p $(dir $@)
+	$(call run_stage,eco_extract,\
+	  IN_ODB=$(ROUTE_ODB) OUT_SPEF=$(ROUTE_SPEF) \
+	    $(BE_OPENROAD) $(FLOW_DIR)/extract.tcl)
+	$(call run_stage,eco,\
+	  CORNERS="ss ff" IN_ODB=$(ROUTE_ODB) IN_SPEF=$(ROUTE_SPEF) OUT_ODB=$@ REPORT_DIR=$(dir $@) \
+	    $(BE_OPENROAD) $(FLOW_DIR)/eco.tcl)
+
+# ----------------------------------------------------------------------------
+# 10. Fill, final database, GDS
+# ----------------------------------------------------------------------------
+
+$(FLOW_OUT)/final/fill.sha: $(ECO_ODB) FORCE
+	$(call stamp,$(ECO_ODB) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/fill.tcl,"$(FILL_CELLS)")
 
 $(FILL_ODB): $(FLOW_OUT)/final/fill.sha
 	@mkdir -p $(dir $@)
 	$(call run_stage,fill,\
-	  CORNERS=ss IN_ODB=$(ROUTE_ODB) OUT_ODB=$@ \
+	  CORNERS=ss IN_ODB=$(ECO_ODB) OUT_ODB=$@ \
 	    $(BE_OPENROAD) $(FLOW_DIR)/fill.tcl)
 
 $(FLOW_OUT)/final/inputs.sha: $(FILL_ODB) FORCE
@@ -137,7 +161,7 @@ $(FINAL_GDS): $(FINAL_DEF) $(FLOW_DIR)/gds.py
 	    --gds $(GDS_LIBS) --top rdec --allow-empty 'fake.*' --out $@)
 
 # ----------------------------------------------------------------------------
-# 10. Hand-off views
+# 11. Hand-off views
 # ----------------------------------------------------------------------------
 
 VIEW_FILES := $(VIEWS_DIR)/rdec.gds $(VIEWS_DIR)/rdec.lef $(VIEWS_DIR)/rdec.v \

@@ -93,10 +93,12 @@ def core_needed(core_w, core_h):
 core_area = core_needed(210.0, 140.0)
 height = (-(aspect - 1) * margin + math.sqrt(((aspect - 1) * margin) ** 2 + 4 * aspect * core_area)) / (2 * aspect)
 
-# Row count 4 mod 8 puts macros mirrored about x, flush with the top core edge, on M4 tracks
+# Row count 4 mod 8 puts macros mirrored about x, flush with the top core edge,
+# on M4 tracks; of the two such counts around the height, take the nearer
 rows = int(round(height / plan.ROW_HEIGHT))
-while rows % 8 != 4:
-    rows += 1
+below = rows - (rows - 4) % 8
+above = below + 8
+rows = below if height / plan.ROW_HEIGHT - below <= above - height / plan.ROW_HEIGHT else above
 core_h = rows * plan.ROW_HEIGHT
 die_h = core_h + 2 * margin
 die_w = round(aspect * die_h / plan.SITE_WIDTH) * plan.SITE_WIDTH

@@ -152,9 +152,12 @@ $(SYNTH_NETLIST): $(FLOW_OUT)/synth/inputs.sha $(COMB_LIBS) $(EXTRA_LIBS)
 # 2. Floorplan: outline, rows, macros, pins
 # ----------------------------------------------------------------------------
 
-# Outline rule: routed estimate over the target utilization, 1.5:1
+# Outline rule: routed estimate over the target utilization, 1.5:1. The
+# growth factor is calibrated on run R1, whose routed cells took 10,261 um2
+# against 9,920.7 um2 synthesized and scan-swapped plus 643.8 um2 of the
+# rule's hold terms: (10,261 - 643.8) / 9,920.7 = 0.97
 export TARGET_UTIL      := 0.54
-export ROUTED_GROWTH    := 1.15
+export ROUTED_GROWTH    := 0.97
 export HOLD_BUFFERS     := 4
 export ASPECT           := 1.5
 export CORE_MARGIN_UM   := 2.16

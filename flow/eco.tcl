@@ -1,0 +1,220 @@
+# ----------------------------------------------------------------------------
+# eco.tcl
+# Hold-fix ECO on the routed database
+# ----------------------------------------------------------------------------
+
+# Two rounds, the cheaper first:
+#   1. Threshold-voltage swap. A low-Vt cell on a short path is swapped for its
+#      regular-Vt twin, which has the same footprint and pins, so the routing
+#      stays as it is. A cell is swapped only where its slow-corner setup
+#      slack leaves ECO_SWAP_SETUP_PS.
+#   2. Hold buffers, only for endpoints that the swaps left below zero:
+#      repair_timing -hold, legalization of new cells alone, and an
+#      incremental route of the nets that they touch.
+
+source $::env(FLOW_DIR)/corners.tcl
+set ::clock_tree_built 1
+read_flow_sdc
+set reports $::env(REPORT_DIR)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set margin $::env(ECO_HOLD_MARGIN_PS)
+
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal M2-M7 -clock M4-M6
+foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# The routed database was extracted in a session of its own (extract.tcl).
+# One rule set serves both corners.
+foreach corner $::corners {
+    read_spef -corner $corner $::env(IN_SPEF)
+}
+report_corner_slack route
+
+proc hold_ends {limit} {
+    return [find_timing_paths -path_delay min -scenes ff -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $limit]
+}
+
+proc path_text {path_end} {
+    return [format "%8.2f ps  %s" [get_property $path_end slack] \
+        [get_full_name [get_property $path_end endpoint]]]
+}
+
+set out [open $reports/eco_hold_before.txt w]
+foreach path_end [hold_ends $margin] {
+    puts $out [path_text $path_end]
+}
+close $out
+
+# ----------------------------------------------------------------------------
+# Round 1: threshold-voltage swap
+# ----------------------------------------------------------------------------
+
+proc vt_twin {master_name} {
+    if {![regsub {_ASAP7_75t_L$} $master_name {_ASAP7_75t_R} twin_name]} {
+        return ""
+    }
+    set twin [$::db findMaster $twin_name]
+    if {$twin eq "NULL"} {
+        return ""
+    }
+    foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $twin_name]} {
+            return ""
+        }
+    }
+    return $twin
+}
+
+# Output pins on an endpoint's worst hold path, the endpoint's side first.
+# Path ends go stale once the netlist changes, so each round reads every path
+# before it judges or swaps a cell.
+proc path_output_pins {path_end} {
+    set pins {}
+    foreach point [lreverse [get_property $path_end points]] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output"} {
+            lappend pins [get_full_name $pin]
+        }
+    }
+    return $pins
+}
+
+# The swap candidate nearest the endpoint among a path's output pins
+proc swap_candidate {pin_names} {
+    foreach pin_name $pin_names {
+        set pin [get_pins $pin_name]
+        set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL"} continue
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential]} break
+        set twin [vt_twin [$master getName]]
+        if {$twin eq ""} continue
+        set setup [get_property $pin slack_max]
+        if {$setup eq "" || $setup < $::env(ECO_SWAP_SETUP_PS)} continue
+        return [list $inst $twin]
+    }
+    return {}
+}
+
+set swaps {}
+for {set round 1} {$round <= $::env(ECO_SWAP_ROUNDS)} {incr round} {
+    set paths {}
+    foreach path_end [hold_ends $margin] {
+        lappend paths [path_output_pins $path_end]
+    }
+    if {[llength $paths] == 0} break
+    set chosen [dict create]
+    foreach pin_names $paths {
+        set candidate [swap_candidate $pin_names]
+        if {[llength $candidate] == 0} continue
+        dict set chosen [[lindex $candidate 0] getName] $candidate
+    }
+    dict for {name candidate} $chosen {
+        lassign $candidate inst twin
+        set from [[$inst getMaster] getName]
+        $inst swapMaster $twin
+        lappend swaps [format "%-60s %-28s -> %s" $name $from [$twin getName]]
+    }
+    puts "eco swap round $round: [llength $paths] endpoints under $margin ps, [dict size $chosen] cells swapped"
+    if {[dict size $chosen] == 0} break
+}
+
+set out [open $reports/eco_swaps.txt w]
+puts $out [join $swaps \n]
+close $out
+puts "eco swaps: [llength $swaps] cells from low to regular Vt"
+report_corner_slack swap
+
+# ----------------------------------------------------------------------------
+# Round 2: hold buffers for what the swaps left below zero
+# ----------------------------------------------------------------------------
+
+set left [hold_ends 0]
+puts "eco: [llength $left] endpoints below 0 ps after the swaps"
+
+if {[llength $left] > 0} {
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+
+    global_route -start_incremental
+    repair_timing -hold \
+        -hold_margin $margin \
+        -max_buffer_percent 1 \
+        -verbose
+
+    # Legalize new and resized cells only
+    set added {}
+    set resized {}
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name]} {
+            lappend added $inst
+        } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+            lappend resized $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    puts "eco cells: [llength $added] added, [llength $resized] resized"
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_connect
+
+    # Old wires of every net on a new or resized cell no longer end at its pins
+    set touched [dict create]
+    foreach inst [concat $added $resized] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            dict set touched [$net getName] $net
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco nets: [dict size $touched] rerouted"
+    global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+    detailed_route \
+        -output_drc $reports/eco_drc.rpt \
+        -droute_end_iter $::env(DRT_END_ITER) \
+        -verbose 1
+    if {[check_antennas -report_file $reports/antennas.txt]} {
+        repair_antennas -iterations 3
+        detailed_route -output_drc $reports/eco_drc_antennas.rpt -verbose 1
+        check_antennas -report_file $reports/antennas_repaired.txt
+    }
+    puts "eco: parasitics of the rerouted nets are estimates until the next extraction"
+}
+
+write_db $::env(OUT_ODB)
+
+# ----------------------------------------------------------------------------
+# Timing after the ECO (routed parasitics of the unchanged wires)
+# ----------------------------------------------------------------------------
+
+report_corner_slack eco
+set out [open $reports/eco_hold_after.txt w]
+foreach path_end [hold_ends $margin] {
+    puts $out [path_text $path_end]
+}
+close $out
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
+report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > $reports/setup_paths.txt
+report_checks -path_delay min -scenes ff -group_path_count 20 -endpoint_path_count 1 \
+    -digits 1 > $reports/hold_paths.txt
