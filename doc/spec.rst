@@ -1113,4 +1113,29 @@ B1. The backpressure run now writes every RW register and all 64 partition
 entries and reads each back with the read accepted at the same cfg_clk edge as
 the write and one edge later, which catches it.
 
-Gate-level simulation needs the final netlist and has not been run.
+Six faults special to this design are planted by the sign-off tool's faults
+check, each in a copy of the project, and each must turn a passing check into
+a failing one. They are listed below with what catches them.
+
+==========================  ==================================================  =====================
+Fault (``tests/faults/``)   What it breaks                                      Caught by
+==========================  ==================================================  =====================
+stop_rule_zero              stop rule ignores a zero write-back                 bench, zero_llr run
+discard_marker              a header marker no longer ends discarding           bench, core_reset run
+abort_beat                  no aborted status beat after a core reset           bench, core_reset run
+model_stop_zero             the model's stop rule ignores zero posteriors       model self-test
+code_table_edit             one shift of the RTL code table edited by hand      code table check
+fanout_buffers              the fan-out script stops at the first buffer        own checks' bad inputs
+==========================  ==================================================  =====================
+
+The discard_marker and abort_beat faults already fail every bench run at the
+power-on reset, so they do not show that the mid-traffic resets of the
+core_reset run are needed to catch them. No single-line fault was found that
+breaks only a reset in mid-traffic.
+
+The model limits a channel LLR of -32 to -31 on input, and a later magnitude
+limit of 31 does the same, so the first limit is redundant. The self-test's
+case for an LLR of -32 therefore cannot fail on the first limit alone.
+
+Gate-level simulation runs in the sign-off tool's gatesim check on the
+synthesized and the final netlist.

@@ -119,3 +119,34 @@ reason = "register addresses are word aligned, and no register holds a field in 
 [power]
 mode     = "func"
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+[[fault]]
+patch = "tests/faults/stop_rule_zero.patch"
+fails = "bench:run/test=zero_llr"
+
+[[fault]]
+patch = "tests/faults/discard_marker.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/abort_beat.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch   = "tests/faults/model_stop_zero.patch"
+command = "make model-check"
+says    = "FAIL all-zero LLRs not converged"
+
+[[fault]]
+patch   = "tests/faults/code_table_edit.patch"
+command = "make model-check"
+says    = "FAIL rtl/rdec_code_pkg.sv differs from its generator"
+
+[[fault]]
+patch   = "tests/faults/fanout_buffers.patch"
+command = "make own-checks-fail"
+says    = "fanout-wide: passed a bad input"
