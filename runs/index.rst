@@ -17,6 +17,7 @@ C1a    (c)        clock tree          -40.9    -40.9  +6.4    n/a       n/a    1
 C1b    (c)        global route        -39.7    -46.2  -29.2   0         n/a    n/a          `c1_clock_tree.rst`
 C1     b198bec    global route        +25.7    0      +3.1    0         n/a    18,571       `c1_clock_tree.rst`
 R1     7e7e1c9    routed, sign-off    +59.1    0      -0.7    0         0      18,422       `r1_route_signoff.rst`
+E1     0736463    hold ECO on R1      +59.1    0      +1.7    n/a       n/a    n/a          `e1_hold_eco.rst`
 =====  =========  ==================  =======  =====  ======  ========  =====  ===========  ==============
 
 (a) one global-routing estimate pass on the placed database, before any
@@ -25,4 +26,5 @@ routing stage. (b) standard cells, taps and macros, from the placer's report
 before they were committed. Hold slacks of the C rows are at the fast corner
 (FF). R1's database was built by the stage scripts of b198bec; its sign-off
 used the SDCs of 7e7e1c9. R1's slacks are the sign-off tool's, on its own extraction; its area is the
-sign-off tool's cell and macro area.
+sign-off tool's cell and macro area. E1's slacks are the flow's, on the
+extraction of R1's routed database, and its hold is at FF.
