@@ -47,8 +47,11 @@ check: model-check bench ci-flow early
 # Full sign-off
 # ----------------------------------------------------------------------------
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
+SIGNOFF_ARGS ?=
+
 signoff: final views
-	signoff run signoff/rdec.toml -j 8
+	signoff run signoff/rdec.toml -j 8 $(SIGNOFF_ARGS)
 	$(MAKE) own-checks
 
 clean:
