@@ -19,7 +19,7 @@ CHECK_OPENROAD   := openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
 # The flow's own names where its makefiles are included, else their paths
 CHECK_SYNTH    ?= $(or $(SYNTH_NETLIST),$(CHECK_FLOW)/synth/rdec_synth.v)
 CHECK_CTS      ?= $(or $(CTS_ODB),$(CHECK_FLOW)/cts/rdec_cts.odb)
-CHECK_ROUTED   ?= $(or $(ROUTE_ODB),$(CHECK_FLOW)/route/rdec_route.odb)
+CHECK_ROUTED   ?= $(or $(ECO_ODB),$(CHECK_FLOW)/eco/rdec_eco.odb)
 CHECK_FINAL    ?= $(or $(FINAL_ODB),$(CHECK_FLOW)/final/rdec_final.odb)
 CHECK_SDC      ?= flow/sdc/rdec_func.sdc
 CHECK_CORNERS  ?= SS TT FF
