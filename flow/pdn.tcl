@@ -44,12 +44,21 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # ----------------------------------------------------------------------------
-# Macros: M4 supply stripes joined to the core M5 straps above them
+# Macros: M4 supply stripes joined to M5 straps above them
 # ----------------------------------------------------------------------------
 
-define_pdn_grid -name macros -macro -cells {fakeram7_256x256 fakeram_256x128 fakeregfile_64x64} \
+define_pdn_grid -name macros -macro -cells {fakeram7_256x256 fakeram_256x128} \
     -voltage_domains CORE -halo "$halo $halo $halo $halo"
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# The posterior banks are the densest load. At the core pitch a bank could be
+# crossed by a single M5 strap of a net, which dropped 3.02% on VSS in run R2,
+# so each bank gets its own M5 straps at half the core pitch.
+define_pdn_grid -name banks -macro -cells fakeregfile_64x64 \
+    -voltage_domains CORE -halo "$halo $halo $halo $halo"
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD
