@@ -53,13 +53,18 @@ close $out
 # Round 1: threshold-voltage swap
 # ----------------------------------------------------------------------------
 
-proc vt_twin {master_name} {
-    if {![regsub {_ASAP7_75t_L$} $master_name {_ASAP7_75t_R} twin_name]} {
+# Scan flops are kept from the repair commands, not from a swap of a flop
+# that is already placed
+proc vt_twin {master} {
+    if {![regsub {_ASAP7_75t_L$} [$master getName] {_ASAP7_75t_R} twin_name]} {
         return ""
     }
     set twin [$::db findMaster $twin_name]
     if {$twin eq "NULL"} {
         return ""
+    }
+    if {[$master isSequential]} {
+        return $twin
     }
     foreach pattern $::env(DONT_USE_CELLS) {
         if {[string match $pattern $twin_name]} {
@@ -67,6 +72,11 @@ proc vt_twin {master_name} {
         }
     }
     return $twin
+}
+
+proc setup_room {pin} {
+    set setup [get_property $pin slack_max]
+    return [expr {$setup ne "" && $setup >= $::env(ECO_SWAP_SETUP_PS)}]
 }
 
 # Output pins on an endpoint's worst hold path, the endpoint's side first.
@@ -83,18 +93,30 @@ proc path_output_pins {path_end} {
     return $pins
 }
 
-# The swap candidate nearest the endpoint among a path's output pins
+# The swap candidate nearest the endpoint among a path's output pins. The
+# launching flop comes last, since its twin also moves the setup and hold
+# times at its own inputs: each of them must keep the setup room too.
 proc swap_candidate {pin_names} {
     foreach pin_name $pin_names {
         set pin [get_pins $pin_name]
-        set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+        set cell [get_cells -of_objects $pin]
+        set inst [sta::sta_to_db_inst $cell]
         if {$inst eq "NULL"} continue
         set master [$inst getMaster]
-        if {[$master isBlock] || [$master isSequential]} break
-        set twin [vt_twin [$master getName]]
-        if {$twin eq ""} continue
-        set setup [get_property $pin slack_max]
-        if {$setup eq "" || $setup < $::env(ECO_SWAP_SETUP_PS)} continue
+        if {[$master isBlock]} break
+        set twin [vt_twin $master]
+        if {$twin eq "" || ![setup_room $pin]} {
+            if {[$master isSequential]} break
+            continue
+        }
+        if {[$master isSequential]} {
+            foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+                if {[string match */CLK [get_full_name $input]]} continue
+                if {![setup_room $input]} {
+                    return {}
+                }
+            }
+        }
         return [list $inst $twin]
     }
     return {}
