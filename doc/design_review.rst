@@ -101,8 +101,8 @@ has no run that covers it yet.
      - P1: the rule on 8,928 um2 of synthesized logic gives 244.62 x
        163.08 um (aspect 1.500), and placement fills 47%. C1: 49% after the
        clock tree and hold repair. R1: 48.7% routed, 68,955 placed cells. The
-       54% target is not yet met, and the outline is to be sized again from
-       the routed area (open).
+       rule's growth factor was then measured on R1 (0.97), and R2 routed at
+       54.4% in 231.66 x 154.44 um (closed).
    * - DR-8
      - medium
      - The stock clock tree reaches up to 480 ps of insertion at this size,

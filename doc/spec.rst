@@ -40,9 +40,9 @@ core_clk, cfg_clk                           1.0 GHz, 500 MHz (2:1)           10.
 Loop latency, read edge to write edge       11 cycles (LT), 13 (precode)     5.2
 Iteration at rate 0.35, default table       374 cycles (N_R = 24)            8.2
 Frame at rate 0.35, 20 iterations           7,953 cycles, 217.2 Mb/s (B1)    8.4
-Synthesized cells, flops                    68,206, 13,621 (P1)              12
-Die outline                                 244.62 x 163.08 um (P1)          11.1
-Utilization after the clock tree            49%, target 54% (C1)             11.1
+Synthesized cells, flops                    68,218, 13,592 (R2)              12
+Die outline                                 231.66 x 154.44 um (R2)          11.1
+Utilization, routed                         54.4%, target 54% (R2)           11.1
 ==========================================  ===============================  =======
 
 2. Code
@@ -679,29 +679,30 @@ Total                                                                 1,026
 The macro area is 2 x (33.25 x 84) + 16.72 x 84 + 5 x (8.36 x 28) =
 5,586 + 1,404 + 1,170 = 8,161 um2.
 
-In run P1 the script applied the rule to the synthesized netlist, with the
+In run R2 the script applied the rule to the synthesized netlist, with the
 terms listed below. It counts 1,073 driven macro inputs, 47 more than the table
 above, because it also counts the 13 macro clock pins and the 34 tied inputs
 that synthesis drives through a buffer. The difference is 14 um2 of cells.
 
 ===================================================  ==========
-Term (run P1)                                        um2
+Term (run R2)                                        um2
 ===================================================  ==========
-1.15 x (8,927.9 synthesized + 992.8 scan swap)       11,408.8
+0.97 x (8,921.6 synthesized + 990.9 scan swap)       9,615.1
 Hold buffers, 1,073 x 4 x 0.073                      312.9
-Shift hold buffers, 13,618 / 3 x 0.073               330.9
-Taps, 588 rows x (240.3 / 25 + 2) x 0.029            199.0
+Shift hold buffers, 13,592 / 3 x 0.073               330.3
+Taps, 556 rows x (227.34 / 25 + 2) x 0.029           179.7
 Macros                                               8,160.9
-Sum                                                  20,412.5
-Core at 54%                                          37,801.0
+Sum                                                  18,598.9
+Core at 54%                                          34,442.5
 ===================================================  ==========
 
 With the die at 1.5:1 and the 2.16 um margin, (1.5H - 4.32)(H - 4.32) =
-37,801 um2 gives a die height H of about 162.4 um. The script rounds the core
-height to whole rows and then up to 588 rows, a count of 4 mod 8 that puts the
-pins of the posterior banks, flush with the north core edge, on M4 tracks.
-The die is 244.62 x 163.08 um (aspect 1.500) and the core 240.30 x 158.76 um,
-or 38,150 um2.
+34,442 um2 gives a die height H of about 155.1 um, or 558.6 rows of core. Of
+the two row counts of 4 mod 8 around it, which put the pins of the posterior
+banks, flush with the north core edge, on M4 tracks, the script takes the
+nearer, 556 rows. The die is 231.66 x 154.44 um (aspect 1.500) and the core
+227.34 x 150.12 um, or 34,128 um2. Runs P1 to R1 used the factor 1.15 and
+rounded up, which gave a die of 244.62 x 163.08 um.
 
 The core utilization is counted as standard cells, taps and macros over the
 core area. The measured figures are listed below.
@@ -711,17 +712,17 @@ Stage                                    Run    Std cells   Area,     Utilizatio
                                                              um2
 =======================================  =====  ==========  ========  ===========
 Detailed placement, before the tree      P1     61,728      17,875    47%
-Clock tree, hold repair (6,074 buffers)  C1     68,917      18,567    49%
 Repair at global route                   C1     68,955      18,571    49%
+Detailed placement, before the tree      R2     n/a         17,864    52%
+Repair at global route                   R2     n/a         18,567    54%
+Routed, after the hold ECO (sign-off)    R2     69,159      18,426    54.4%
 =======================================  =====  ==========  ========  ===========
 
-Every stage also holds the 8 macros and 5,098 taps (1,526 tap cells and 3,572
-end caps). The standard cells stay well within the limit of 96,000. The 54%
-target is not yet met, because the tree, the hold buffers and the repairs have
-so far added less than the rule allows. The logic at global route takes
-10,410 um2 with its taps, 5% above the synthesized and scan-swapped area. The
-outline is to be sized again from the routed area in the next floorplan, and
-until then the 54% target stays open.
+Runs P1 and C1 used the old outline of 244.62 x 163.08 um. Every stage also
+holds the 8 macros and the taps. The standard cells stay well within the limit
+of 96,000. In run R2 the routed cells took 10,265 um2, the rule's estimate
+having been 10,258 um2, and the 54% target is met. The sign-off tool's area
+leaves the taps out, and the project's area check counts them.
 
 11.2 Macro placement and pins
 -----------------------------
@@ -779,11 +780,11 @@ straps above them pick up. The M7 VDD and VSS straps run north to south as
 pairs at a pitch of 15.36 um, each strap 0.544 um wide and the two 1.0 um
 apart, and the posterior banks stand two pitches (30.72 um) apart, each centred
 under a pair. The M5 straps (0.12 um) and the M6 straps (0.288 um) are laid at
-a 5.4 um pitch. A bank is 8.36 um wide, so one or two M5 straps of each net
-cross it, depending on where the pitch falls. In the grid of run P1, bank 2 is
-crossed by one strap of each net, bank 3 by two VDD straps and one VSS strap,
-and the other banks by two of each net. The grid script is
-``flow/pdn.tcl``.
+a 5.4 um pitch. The posterior banks have a grid of their own, with M5 straps
+at 2.7 um joined to their M4 stripes and to the core's M6 straps, so three
+straps of each net cross every bank (8.36 um wide). Until run R2 they shared
+the core straps, and one or two of each net crossed a bank, depending on
+where the pitch fell. The grid script is ``flow/pdn.tcl``.
 
 The static drop limit is 3% of the 0.7 V supply, 21 mV on each rail, measured
 from the block's M7 pins. The macro power figures are estimates, and their
@@ -837,10 +838,11 @@ at the same pitch. Pairs 40 um apart with none over the bank would leave only
 15.36 um is finer than the 20 um of the estimate, so the table is on the safe
 side. The figures rest on the estimated macro powers and the assumed logic
 density. The IR check on the routed design with the workload power replaces
-them. On the routed design (run R1) the sign-off IR check, with the workload
-power of 117.9 mW, gives 2.82% (19.7 mV) on the worst rail, within the 3%
-limit but well above the estimate, so the chip grid above the block has only
-0.18% left.
+them. On the routed designs the sign-off IR check, with the workload power of
+about 118 mW, found much more than the estimate. It gave 2.82% (19.7 mV) in
+run R1, and in run R2 3.02% (21.2 mV) on VSS at bank 3, which one VSS strap
+crossed, and 2.32% on VDD at bank 2, which one strap of each net crossed.
+That failure brought in the banks' own grid.
 
 11.4 Clock trees
 ----------------

@@ -18,6 +18,7 @@ C1b    (c)        global route        -39.7    -46.2  -29.2   0         n/a    n
 C1     b198bec    global route        +25.7    0      +3.1    0         n/a    18,571       `c1_clock_tree.rst`
 R1     7e7e1c9    routed, sign-off    +59.1    0      -0.7    0         0      18,422       `r1_route_signoff.rst`
 E1     0736463    hold ECO on R1      +59.1    0      +1.7    n/a       n/a    n/a          `e1_hold_eco.rst`
+R2     37b50d0    routed, sign-off    +54.7    0      +2.2    0         0      18,426       `r2_route_signoff.rst`
 =====  =========  ==================  =======  =====  ======  ========  =====  ===========  ==============
 
 (a) one global-routing estimate pass on the placed database, before any
@@ -27,4 +28,7 @@ before they were committed. Hold slacks of the C rows are at the fast corner
 (FF). R1's database was built by the stage scripts of b198bec; its sign-off
 used the SDCs of 7e7e1c9. R1's slacks are the sign-off tool's, on its own extraction; its area is the
 sign-off tool's cell and macro area. E1's slacks are the flow's, on the
-extraction of R1's routed database, and its hold is at FF.
+extraction of R1's routed database, and its hold is at FF. R2's database was
+built by the stage scripts of 0736463 and signed off at 37b50d0; its slacks
+and area are the sign-off tool's, and its hold is the worst of every mode and
+corner (FF). R2 failed the static drop limit on VSS (3.02%).

@@ -8,7 +8,7 @@ decoded bits and a status beat on a 64-bit AXI4-Stream port. Tables, offsets
 and the iteration limit are set over AXI4-Lite. The block is one flat hard macro
 on ASAP7 at a 1.0 GHz core clock, with eight SRAM macros.
 
-![Routed layout, run R1](runs/r1_routed.png)
+![Routed layout, run R2](runs/r2_routed.png)
 
 The design is **not signed off**. The specification is in `doc/spec.rst`, the
 ports and registers in `doc/interface.rst`.
@@ -21,34 +21,40 @@ Each figure names the run that produced it (see `runs/index.rst`).
 |---|---|---|---|
 | throughput, rate 0.35, 20 iterations | at least 200 Mb/s | 217.2 Mb/s | bench `test=workload`, B1 |
 | loop latency, posterior read to write-back | at most 11 cycles, fixed | 11 (LT), 13 (precode) | bench, all runs, B1 |
-| core_clk setup at SS, 1.0 GHz, 5% OCV | WNS >= 0 | +59.1 ps routed, extracted | signoff, R1 |
-| hold at FF | WNS >= 0 | -0.7 ps at one message-memory input, in every mode (open) | signoff, R1 |
-| hold at SS and TT, every mode | WNS >= 0 | met (the test-mode reset synchronizer misses of R1 closed by a hold-only exception) | signoff, R1 rerun |
-| clock insertion / skew, both clocks | at most 350 ps / 80 ps | routed: core_clk 289.6 / 38.5 ps, cfg_clk 294.7 / 12.4 ps at SS; all corners pass | own script, R1 |
-| cells | about 48,000 placed | 68,955 placed (68,206 synthesized) | signoff, R1 |
-| die aspect | 1.5:1, wider than tall | 244.62 x 163.08 um, 1.500 | signoff, R1 |
-| utilization | 54% | 48.7% routed (open) | signoff, R1 |
-| SLVT share | at most 32% | 0% of 68,955 cells (LVT and RVT only) | own script, R1 |
-| fan-out through buffers | at most 64 flops | 9 flops worst, routed | own script, R1 |
-| static IR drop | 3% per rail | 2.82% (19.7 mV) | signoff, R1 |
-| power (workload) | | 117.9 mW, of which 72.5 mW the macros' stated estimates | signoff, R1 |
-| routing, LVS | clean | 0 router violations, LVS passes | signoff, R1 |
-| DRC | no class beyond a stock block's | passes | signoff, R1 |
-| scan shift, four-state | every chain, no unknown control output | 16 chains of 441 to 879 flops pass; 29 control outputs known | own scripts, R1 |
+| core_clk setup at SS, 1.0 GHz, 5% OCV | WNS >= 0 | +54.7 ps routed, extracted | signoff, R2 |
+| hold, every mode | WNS >= 0 | +2.2 ps at FF, +11.8 ps at TT, +25.9 ps at SS, after the hold ECO | signoff, R2 |
+| clock insertion / skew, both clocks | at most 350 ps / 80 ps | routed: core_clk 297.2 / 65.7 ps, cfg_clk 292.0 / 11.8 ps at SS; TT and FF lower | own script, R2 |
+| cells | about 48,000 placed | 68,218 synthesized (59,219 without buffers and ties); open, see below | signoff, R2 |
+| die aspect | 1.5:1, wider than tall | 231.66 x 154.44 um, 1.500 | signoff, R2 |
+| utilization | 54% | 54.4% routed (cells 10,265, macros 8,161 um2, taps) | signoff, R2 |
+| SLVT share | at most 32% | 0% of 69,159 cells (LVT and RVT only) | own script, R2 |
+| fan-out through buffers | at most 64 flops | 9 flops worst, routed | own script, R2 |
+| static IR drop | 3% per rail | VSS 3.02% (21.2 mV, open), VDD 2.32% | signoff, R2 |
+| power (workload) | | 118.0 mW at TT | signoff, R2 |
+| routing, LVS | clean | 0 router violations, LVS passes | signoff, R2 |
+| DRC | no class beyond a stock block's | 0 violations | signoff, R2 |
+| scan shift, four-state | every chain, no unknown control output | 16 chains of 441 to 877 flops pass; 29 control outputs known | own scripts, R2 |
 
 ## Status
 
 Closed: the specification, the reference model, the full RTL at full size, the
 self-checking bench (12 runs, all passing on the RTL and on both netlists),
-coverage and mutants, the constraints by mode, and the flow from synthesis to a
-routed GDS with no router violation. In the first sign-off run (R1) placement,
-grid, macros, routing, power, IR drop, DRC, LVS, equivalence, crossings,
-gate-level simulation, clocks, SDC, exceptions, electrical rules, parasitics
-and corners passed. Open items stand in
-`signoff/pending` with their figures; the RTL is not frozen yet.
+coverage, mutants, six design faults, the constraints by mode, and the flow
+from synthesis to a routed GDS, with a hold ECO on the routed database as a
+flow stage. In the whole sign-off run R2, 27 checks passed, among them
+placement, grid, macros, routing, power, DRC, LVS, timing in every mode and
+corner, equivalence, the RTL comparison, crossings, gate-level simulation,
+clocks, goals and faults. The static drop on VSS (3.02% against 3%) failed,
+and its fix, a grid of the posterior banks' own, is in the flow for the next
+run. Open items stand in `signoff/pending` with their figures.
+
+RTL freeze: the RTL has not changed since commit dcdb7fd, whose change (one
+frame LT-count register instead of three) the RTL comparison of run R1 called
+for. A later RTL change needs a reason from a report, a review finding or a
+failing test.
 
 The planned 48,000 placed cells were an estimate. The synthesized design holds
-68,206 cells, of which 13,621 are flops; most of them are the pipeline registers
+68,218 cells, of which 13,592 are flops; most of them are the pipeline registers
 that the fixed 11-cycle loop needs across 40 lanes. Rows per cycle is the only
 sizing parameter, and its other legal value (6) would decode a different code
 and lose a quarter of the throughput, below the 200 Mb/s target, so it stays at 8.
