@@ -143,6 +143,13 @@ for {set round 1} {$round <= $::env(ECO_SWAP_ROUNDS)} {incr round} {
     }
     puts "eco swap round $round: [llength $paths] endpoints under $margin ps, [dict size $chosen] cells swapped"
     if {[dict size $chosen] == 0} break
+
+    # After a flop's swap the timer reported a setup miss of 815 ps that a
+    # fresh session did not see, so every round reads the unchanged wires'
+    # parasitics again
+    foreach corner $::corners {
+        read_spef -corner $corner $::env(IN_SPEF)
+    }
 }
 
 set out [open $reports/eco_swaps.txt w]
