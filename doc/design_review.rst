@@ -125,13 +125,17 @@ has no run that covers it yet.
        apart its static drop reaches 12 to 15 mV of the 21 mV limit, leaving
        nothing for the logic around it.
      - An M7 VDD and VSS pair centred over every bank, pairs at most 20 um
-       apart, and M5 straps at 5.4 um across every bank, for an estimated
+       apart, and M5 straps across every bank (5.4 um until R2, 2.7 um of the
+       banks' own since R3), for an estimated
        8.5 mV with two M5 straps of each net and 14.8 mV at most with one
        (Specification, section 11.3).
      - P1: the grid is built with an M7 pair over each bank at a 15.36 um
        pitch. Banks 2 and 3 are crossed by one M5 strap of a net. Static IR
        drop with the workload power (R1): 2.82%, 19.7 mV, within the 3% limit,
-       which leaves little of the 3% for the chip grid above the block.
+       which leaves little of the 3% for the chip grid above the block. R2:
+       3.02% on VSS at bank 3, over the limit. The banks then got M5 straps
+       of their own at 2.7 um, three of each net a bank, and R3 drops 1.57% on
+       VDD and 1.45% on VSS.
    * - DR-10
      - high
      - A frame of all-zero LLRs keeps every posterior at 0, so every sign reads

@@ -842,7 +842,9 @@ them. On the routed designs the sign-off IR check, with the workload power of
 about 118 mW, found much more than the estimate. It gave 2.82% (19.7 mV) in
 run R1, and in run R2 3.02% (21.2 mV) on VSS at bank 3, which one VSS strap
 crossed, and 2.32% on VDD at bank 2, which one strap of each net crossed.
-That failure brought in the banks' own grid.
+That failure brought in the banks' own grid, and with it run R3 drops 1.57%
+(11.0 mV) on VDD and 1.45% (10.1 mV) on VSS, both at bank 2, which leaves
+about half of the 3% for the chip grid above the block.
 
 11.4 Clock trees
 ----------------

@@ -19,6 +19,7 @@ C1     b198bec    global route        +25.7    0      +3.1    0         n/a    1
 R1     7e7e1c9    routed, sign-off    +59.1    0      -0.7    0         0      18,422       `r1_route_signoff.rst`
 E1     0736463    hold ECO on R1      +59.1    0      +1.7    n/a       n/a    n/a          `e1_hold_eco.rst`
 R2     37b50d0    routed, sign-off    +54.7    0      +2.2    0         0      18,426       `r2_route_signoff.rst`
+R3     4d299b1    routed, sign-off    +47.9    0      +3.1    0         0      18,425       `r3_route_signoff.rst`
 =====  =========  ==================  =======  =====  ======  ========  =====  ===========  ==============
 
 (a) one global-routing estimate pass on the placed database, before any
@@ -31,4 +32,6 @@ sign-off tool's cell and macro area. E1's slacks are the flow's, on the
 extraction of R1's routed database, and its hold is at FF. R2's database was
 built by the stage scripts of 0736463 and signed off at 37b50d0; its slacks
 and area are the sign-off tool's, and its hold is the worst of every mode and
-corner (FF). R2 failed the static drop limit on VSS (3.02%).
+corner (FF). R2 failed the static drop limit on VSS (3.02%). R3's grid and
+route were built at 0b1988c, its ECO, final database and sign-off at 4d299b1,
+and its drop is 1.57% (VDD).

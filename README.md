@@ -8,7 +8,7 @@ decoded bits and a status beat on a 64-bit AXI4-Stream port. Tables, offsets
 and the iteration limit are set over AXI4-Lite. The block is one flat hard macro
 on ASAP7 at a 1.0 GHz core clock, with eight SRAM macros.
 
-![Routed layout, run R2](runs/r2_routed.png)
+![Routed layout, run R3](runs/r3_routed.png)
 
 The design is **not signed off**. The specification is in `doc/spec.rst`, the
 ports and registers in `doc/interface.rst`.
@@ -21,19 +21,19 @@ Each figure names the run that produced it (see `runs/index.rst`).
 |---|---|---|---|
 | throughput, rate 0.35, 20 iterations | at least 200 Mb/s | 217.2 Mb/s | bench `test=workload`, B1 |
 | loop latency, posterior read to write-back | at most 11 cycles, fixed | 11 (LT), 13 (precode) | bench, all runs, B1 |
-| core_clk setup at SS, 1.0 GHz, 5% OCV | WNS >= 0 | +54.7 ps routed, extracted | signoff, R2 |
-| hold, every mode | WNS >= 0 | +2.2 ps at FF, +11.8 ps at TT, +25.9 ps at SS, after the hold ECO | signoff, R2 |
-| clock insertion / skew, both clocks | at most 350 ps / 80 ps | routed: core_clk 297.2 / 65.7 ps, cfg_clk 292.0 / 11.8 ps at SS; TT and FF lower | own script, R2 |
-| cells | about 48,000 placed | 68,218 synthesized (59,219 without buffers and ties); open, see below | signoff, R2 |
-| die aspect | 1.5:1, wider than tall | 231.66 x 154.44 um, 1.500 | signoff, R2 |
-| utilization | 54% | 54.4% routed (cells 10,265, macros 8,161 um2, taps) | signoff, R2 |
-| SLVT share | at most 32% | 0% of 69,159 cells (LVT and RVT only) | own script, R2 |
-| fan-out through buffers | at most 64 flops | 9 flops worst, routed | own script, R2 |
-| static IR drop | 3% per rail | VSS 3.02% (21.2 mV, open), VDD 2.32% | signoff, R2 |
-| power (workload) | | 118.0 mW at TT | signoff, R2 |
-| routing, LVS | clean | 0 router violations, LVS passes | signoff, R2 |
-| DRC | no class beyond a stock block's | 0 violations | signoff, R2 |
-| scan shift, four-state | every chain, no unknown control output | 16 chains of 441 to 877 flops pass; 29 control outputs known | own scripts, R2 |
+| core_clk setup at SS, 1.0 GHz, 5% OCV | WNS >= 0 | +47.9 ps routed, extracted | signoff, R3 (4d299b1) |
+| hold, every mode | WNS >= 0 | +3.1 ps at FF, +11.7 ps at TT, +25.7 ps at SS, after the hold ECO | signoff, R3 (4d299b1) |
+| clock insertion / skew, both clocks | at most 350 ps / 80 ps | routed: core_clk 294.0 / 62.4 ps, cfg_clk 293.1 / 12.3 ps at SS; TT and FF lower | own script, R3 (4d299b1) |
+| cells | about 48,000 placed | 68,218 synthesized (59,219 without buffers and ties); open, see below | signoff, R3 (4d299b1) |
+| die aspect | 1.5:1, wider than tall | 231.66 x 154.44 um, 1.500 | signoff, R3 (4d299b1) |
+| utilization | 54% | 54.4% routed (cells 10,264, macros 8,161 um2, taps) | signoff and own script, R3 (4d299b1) |
+| SLVT share | at most 32% | 0% of 69,149 cells (LVT and RVT only) | own script, R3 (4d299b1) |
+| fan-out through buffers | at most 64 flops | 9 flops worst, routed | own script, R3 (4d299b1) |
+| static IR drop | 3% per rail | VDD 1.57% (11.0 mV), VSS 1.45% (10.1 mV) | signoff, R3 (4d299b1) |
+| power (workload) | | 118.0 mW at TT, 72.5 mW of it the macros' stated estimates | signoff, R3 (4d299b1) |
+| routing, LVS | clean | 0 router violations, LVS passes | signoff, R3 (4d299b1) |
+| DRC | no class beyond a stock block's | 0 violations | signoff, R3 (4d299b1) |
+| scan shift, four-state | every chain, no unknown control output | 16 chains of 441 to 877 flops pass; 29 control outputs known | own scripts, R3 (4d299b1) |
 
 ## Status
 
@@ -41,12 +41,14 @@ Closed: the specification, the reference model, the full RTL at full size, the
 self-checking bench (12 runs, all passing on the RTL and on both netlists),
 coverage, mutants, six design faults, the constraints by mode, and the flow
 from synthesis to a routed GDS, with a hold ECO on the routed database as a
-flow stage. In the whole sign-off run R2, 27 checks passed, among them
+flow stage. In the whole sign-off run R3, 28 checks passed, among them
 placement, grid, macros, routing, power, DRC, LVS, timing in every mode and
 corner, equivalence, the RTL comparison, crossings, gate-level simulation,
-clocks, goals and faults. The static drop on VSS (3.02% against 3%) failed,
-and its fix, a grid of the posterior banks' own, is in the flow for the next
-run. Open items stand in `signoff/pending` with their figures.
+clocks, goals and faults. Its verdict was still FAIL, because the drop check
+found a pending row with nothing under it (R2's drop miss, which R3's bank
+grid closed). The row was removed and the drop check passed alone on the same
+database, but no whole run has yet given SIGNOFF PASS. The planned cell count
+stays open in `signoff/pending`.
 
 RTL freeze: the RTL has not changed since commit dcdb7fd, whose change (one
 frame LT-count register instead of three) the RTL comparison of run R1 called
