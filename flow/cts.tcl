@@ -78,6 +78,11 @@ puts "macro clock pins taken off the tree: [llength $macro_clocks]"
 # middle one of the clock layers
 set_wire_rc -clock -layer M5
 
+# With obstruction awareness the builder moves a branch point that falls on a
+# macro to the macro's edge, often the far one. In R3 that left leaf buffers
+# up to 86 um from their branch, and those leaves set the late end of core_clk
+# (326 ps against 265 ps at SS). The branches keep their places here, and the
+# few buffers that land on a macro are legalized at once.
 set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis \
     -root_buf BUFx16f_ASAP7_75t_L \
@@ -85,9 +90,10 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-    -balance_levels \
+    -no_obstruction_aware \
     -repair_clock_nets \
     -apply_ndr none
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Clock port buffers
