@@ -144,11 +144,28 @@ for {set round 1} {$round <= $::env(ECO_SWAP_ROUNDS)} {incr round} {
     puts "eco swap round $round: [llength $paths] endpoints under $margin ps, [dict size $chosen] cells swapped"
     if {[dict size $chosen] == 0} break
 
-    # After a flop's swap the timer reported a setup miss of 815 ps that a
-    # fresh session did not see, so every round reads the unchanged wires'
-    # parasitics again
+    # The timer's incremental update after a swap once left the scan input
+    # pin u_rowgen.partition_q[194]/SI, behind the swapped port buffer
+    # input4969, with a required time of 0 ps. Its worst slack then read
+    # -815 ps at SS, while a path search gave +47.9 ps and the parasitics had
+    # not changed. Each round therefore times the design again from scratch.
+    sta::delays_invalid
+}
+
+# The worst slack that the timer keeps must equal a path search's
+proc check_worst_slack {stage} {
     foreach corner $::corners {
-        read_spef -corner $corner $::env(IN_SPEF)
+        set scene [sta::find_scene $corner]
+        foreach {min_max check} {max setup min hold} {
+            set kept [sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]]
+            set ends [find_timing_paths -path_delay $min_max -scenes $corner \
+                -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+            set searched [get_property [lindex $ends 0] slack]
+            if {abs($kept - $searched) > 0.5} {
+                error [format "%s %s %s: worst slack %.1f ps, path search %.1f ps" \
+                    $stage $corner $check $kept $searched]
+            }
+        }
     }
 }
 
@@ -156,6 +173,7 @@ set out [open $reports/eco_swaps.txt w]
 puts $out [join $swaps \n]
 close $out
 puts "eco swaps: [llength $swaps] cells from low to regular Vt"
+check_worst_slack swap
 report_corner_slack swap
 
 # ----------------------------------------------------------------------------
@@ -236,6 +254,8 @@ write_db $::env(OUT_ODB)
 # Timing after the ECO (routed parasitics of the unchanged wires)
 # ----------------------------------------------------------------------------
 
+sta::delays_invalid
+check_worst_slack eco
 report_corner_slack eco
 set out [open $reports/eco_hold_after.txt w]
 foreach path_end [hold_ends $margin] {
