@@ -1099,18 +1099,35 @@ Coverage                               passed
 Mutants                                passed, with the two survivors below
 =====================================  ==========================================
 
-Two mutants of ``rtl/rdec_check_unit.sv`` survive every run, and they are kept
-as known weaknesses of the testbench. Neither changes anything seen at the
-ports in the twelve runs.
+Two mutants of ``rtl/rdec_check_unit.sv`` survive every run. Neither can
+change an output under any input sequence, but the sign-off tool does not
+complete that proof within its time limit, so both are counted as survivors.
 
 * Line 242, the precode flag that enables the group sign register held at 1.
-  The register then also loads on LT and idle cycles. Sub 0 of every precode
-  group reloads it, and subs 1 and 2 read it in the next two cycles, so the
-  values read are unchanged.
-* Line 48, the reset of the precode delay flags removed. After a core reset the
-  flags keep their old values until six cycles have shifted them out, and no
-  issue reaches the check units that early, because a frame must first be
-  loaded.
+  The register then also loads on LT and idle cycles. It is read only in cycle
+  5 of precode subs 1 and 2 (lines 256 to 270). Precode issues are never held,
+  because the holds of section 6 apply to LT issues alone, so the 72 precode
+  issues of an iteration come in consecutive cycles from sub 0 of group 0. A
+  core reset clears the sequencer's issue flags and the precode flags of the
+  check units at the same edge, and the next frame again starts at sub 0. The
+  register therefore loads in the cycle before every read, with or without the
+  mutant, and holds the same value when read.
+* Line 48, the reset of the precode delay flags removed. After a core reset
+  edge the flags keep their old values for up to six cycles. They steer only
+  the group registers, the cycle 5 merge and the offset stage of the check
+  unit, and whatever they steer is discarded, because the valid flags that
+  enable every message and posterior write in the lanes, the rotate units and
+  the sequencer are cleared at the same edge. The first issue after a reset
+  comes at least 54 cycles after the reset ends (header, 48-cycle posterior
+  clear, candidate pipeline), when the flags hold zeros again, and sub 0 of
+  its first precode group reloads the group registers before they are read.
+
+``make formal`` proves the two sequencer properties that this argument rests
+on with SymbiYosys (engine abc pdr) and every sequencer input free: precode
+subs 1 and 2 each directly follow the previous sub of their group, and no issue
+leaves the sequencer in the first 54 cycles after a core reset ends (a bound of
+55 fails). The proof is not part of ``make check``, so CI does not run it, and
+the CI script neither installs nor requires SymbiYosys.
 
 The clock gate of partition entry 11 clocked on the opposite edge survived run
 B1. The backpressure run now writes every RW register and all 64 partition

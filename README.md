@@ -78,7 +78,8 @@ It runs the model's self-test and generator checks, `signoff run signoff/rdec.to
 the floorplan check, and `signoff run --early` on the placed database.
 
 Other targets: `make vectors` (test cases from the model), `make place` (flow
-through detailed placement), `make signoff` (the whole flow and sign-off).
+through detailed placement), `make signoff` (the whole flow and sign-off),
+`make formal` (SymbiYosys proof of two sequencer properties, outside CI).
 
 | folder | content |
 |---|---|
