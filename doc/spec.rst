@@ -860,6 +860,13 @@ built by plan (``flow/cts.tcl``, ``flow/grt.tcl``) as follows.
   clustered 24 at a time within 40 um. The tree builder is given the wire RC
   of M5, because the platform's clock wire estimate (51 ohm/um) is far above
   that of M5 (19 ohm/um).
+* Branch points stay where the tree builder computes them, and the few
+  buffers that fall on a macro are legalized at once. With obstruction
+  awareness the builder moves such a branch to an edge of the macro, often
+  the far one, and in run R3 that left leaf buffers up to 86 um from their
+  branch. Those leaves, in the channels beside the message memories, set the
+  late end of core_clk at 326.4 ps against an earliest flop at 265.1 ps (SS,
+  after the tree stage).
 * A BUFx16f at each clock port, so that the port's driver does not drive the
   wire to the roots.
 * The macro clock pins are taken off before the tree is built. Each then gets
@@ -1067,9 +1074,10 @@ The flattened netlist that the floorplan reads holds 68,192 cells and 13,618
 flops, a few less than the per-module sum, and without the macros 8,928 um2 of
 standard cells by their LEF areas (section 11.1).
 
-The planned 48,000 placed cells were an estimate, and the design
-holds more. The synthesized netlist has 68,206 cells, and placement (run P1)
-holds 61,728 standard cells before the clock tree. Most of the difference is
+The planned size is about 68,000 synthesized cells at eight rows a cycle, the
+figure of the first synthesis (68,206). It replaces the first estimate of
+48,000 placed cells, which did not count the pipeline registers below.
+Placement (run P1) holds 61,728 standard cells before the clock tree. Most of the difference is
 pipeline flops. The loop from posterior read to write-back has a fixed latency
 of 11 cycles (13 for precode), and every stage is registered across all 40
 lanes. The bit-to-check values formed in cycle 2 also wait in delay lines
