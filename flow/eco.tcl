@@ -8,9 +8,10 @@
 #      regular-Vt twin, which has the same footprint and pins, so the routing
 #      stays as it is. A cell is swapped only where its slow-corner setup
 #      slack leaves ECO_SWAP_SETUP_PS.
-#   2. Hold buffers, only for endpoints that the swaps left below zero:
-#      repair_timing -hold, legalization of new cells alone, and an
-#      incremental route of the nets that they touch.
+#   2. Only if the swaps left hold endpoints below zero, or the routed wires
+#      broke a slew or capacitance limit: repair_design and repair_timing
+#      -hold, legalization of new and resized cells alone, and an incremental
+#      route of the nets that they touch.
 
 source $::env(FLOW_DIR)/corners.tcl
 set ::clock_tree_built 1
@@ -177,23 +178,37 @@ check_worst_slack swap
 report_corner_slack swap
 
 # ----------------------------------------------------------------------------
-# Round 2: hold buffers for what the swaps left below zero
+# Round 2: hold buffers and electrical repair for what the swaps left
 # ----------------------------------------------------------------------------
 
 set left [hold_ends 0]
-puts "eco: [llength $left] endpoints below 0 ps after the swaps"
+set slews [sta::max_slew_violation_count]
+set caps [sta::max_capacitance_violation_count]
+puts "eco: [llength $left] endpoints below 0 ps after the swaps, $slews slew and $caps capacitance violations"
 
-if {[llength $left] > 0} {
+if {[llength $left] > 0 || $slews > 0 || $caps > 0} {
     set masters [dict create]
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
 
     global_route -start_incremental
-    repair_timing -hold \
-        -hold_margin $margin \
-        -max_buffer_percent 1 \
-        -verbose
+
+    # Routed wire can take a net past a limit that the placement estimate met.
+    # In R4 a flop's QN net with 10 loads reached 320.16 ps at SS against
+    # 320 ps.
+    if {$slews > 0 || $caps > 0} {
+        repair_design \
+            -slew_margin $::env(ECO_ELECTRICAL_MARGIN) \
+            -cap_margin $::env(ECO_ELECTRICAL_MARGIN) \
+            -verbose
+    }
+    if {[llength $left] > 0} {
+        repair_timing -hold \
+            -hold_margin $margin \
+            -max_buffer_percent 1 \
+            -verbose
+    }
 
     # Legalize new and resized cells only
     set added {}
