@@ -9,9 +9,9 @@
 #      stays as it is. A cell is swapped only where its slow-corner setup
 #      slack leaves ECO_SWAP_SETUP_PS.
 #   2. Only if the swaps left hold endpoints below zero, or the routed wires
-#      broke a slew or capacitance limit: repair_design and repair_timing
-#      -hold, legalization of new and resized cells alone, and an incremental
-#      route of the nets that they touch.
+#      broke a slew or capacitance limit: the violating nets' drivers upsized
+#      and repair_timing -hold, legalization of new and resized cells alone,
+#      and an incremental route of the nets that they touch.
 
 source $::env(FLOW_DIR)/corners.tcl
 set ::clock_tree_built 1
@@ -181,6 +181,51 @@ report_corner_slack swap
 # Round 2: hold buffers and electrical repair for what the swaps left
 # ----------------------------------------------------------------------------
 
+# Drivers of the nets with a slew or capacitance violation at any corner
+proc electrical_drivers {} {
+    set drivers [dict create]
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators -digits 3
+    set text [sta::redirect_string_end]
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            error "violation on $name, which is no cell pin"
+        }
+        foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+            dict set drivers [$inst getName] $inst
+        }
+    }
+    if {[dict size $drivers] == 0} {
+        error "slew or capacitance violations reported, but no driver found"
+    }
+    return [dict values $drivers]
+}
+
+# The next wider cell of the same family and threshold voltage. Scan flops
+# are kept from the repair commands only, as in vt_twin.
+proc next_drive {master} {
+    if {![regexp {^(.+?)x[0-9p]+(f?)_ASAP7_75t_([LRS]+)$} [$master getName] -> family suffix vt]} {
+        return ""
+    }
+    set best ""
+    foreach lib [$::db getLibs] {
+        foreach other [$lib getMasters] {
+            set name [$other getName]
+            if {![regexp "^${family}x\[0-9p\]+${suffix}_ASAP7_75t_${vt}\$" $name]} continue
+            if {[$other getWidth] <= [$master getWidth]} continue
+            if {![$master isSequential]
+                && [lsearch -exact [lmap pattern $::env(DONT_USE_CELLS) {string match $pattern $name}] 1] >= 0} continue
+            if {$best eq "" || [$other getWidth] < [$best getWidth]} {
+                set best $other
+            }
+        }
+    }
+    return $best
+}
+
 set left [hold_ends 0]
 set slews [sta::max_slew_violation_count]
 set caps [sta::max_capacitance_violation_count]
@@ -196,12 +241,22 @@ if {[llength $left] > 0 || $slews > 0 || $caps > 0} {
 
     # Routed wire can take a net past a limit that the placement estimate met.
     # In R4 a flop's QN net with 10 loads reached 320.16 ps at SS against
-    # 320 ps.
+    # 320 ps. The driver is upsized and keeps every load. Buffering by
+    # repair_design split that net instead, and the flop then reached the
+    # scan input beside it 15.4 ps too early at FF once extracted, which this
+    # session could not see on the split net's old parasitics.
     if {$slews > 0 || $caps > 0} {
-        repair_design \
-            -slew_margin $::env(ECO_ELECTRICAL_MARGIN) \
-            -cap_margin $::env(ECO_ELECTRICAL_MARGIN) \
-            -verbose
+        foreach inst [electrical_drivers] {
+            set stronger [next_drive [$inst getMaster]]
+            if {$stronger eq ""} {
+                error "no stronger twin of [[$inst getMaster] getName] for [$inst getName]"
+            }
+            puts "eco upsize: [$inst getName] [[$inst getMaster] getName] -> [$stronger getName]"
+            $inst swapMaster $stronger
+        }
+        sta::delays_invalid
+        set left [hold_ends 0]
+        puts "eco: [llength $left] endpoints below 0 ps after the upsizing"
     }
     if {[llength $left] > 0} {
         repair_timing -hold \
