@@ -119,6 +119,10 @@ has no run that covers it yet.
        within 8.5 ps of that of core_clk. R1, routed and extracted: core_clk
        289.6 and 38.5 ps at SS, 191.8 and 33.9 ps at FF; cfg_clk 294.7 and
        12.4 ps, and 182.8 and 17.4 ps; the sign-off clocks check passes.
+       R3 read 76.5 ps of core_clk skew at SS after the tree stage, because
+       the builder moved branch points off the macros to their far edges. R4
+       builds the tree without those moves: core_clk 284.8 and 38.2 ps at SS,
+       225.0 and 32.9 ps at TT, and 192.2 and 32.8 ps at FF, routed.
    * - DR-9
      - medium
      - A 64x64 bank draws 3 mW on 234 um2, and with M7 straps 20 um or more

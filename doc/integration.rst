@@ -29,17 +29,17 @@ of that mean. A neighbour that drives or samples these ports from its own flops
 without buffers can therefore close against the mean arrival and the 80 ps
 figure.
 
-The trees of run C1 give the figures below, measured by the project's clock
-check after the tree and hold repair. On the routed block (run R1) core_clk
-shows 289.6 ps of insertion and 38.5 ps of skew at SS, and cfg_clk 294.7 ps
-and 12.4 ps. The Specification, section 11.4, describes the trees.
+The routed trees of run R4 give the figures below, measured by the project's
+clock check on the extracted database. Insertion delay is the latest arrival
+at a register or macro clock pin, and skew is the spread of those arrivals.
+The Specification, section 11.4, describes the trees.
 
 ==========  ==================  ==================  ==================
 Clock       SS, ps              TT, ps              FF, ps
             insertion / skew    insertion / skew    insertion / skew
 ==========  ==================  ==================  ==================
-core_clk    312.7 / 40.7        243.6 / 36.3        204.7 / 34.1
-cfg_clk     300.2 / 10.1        224.6 / 10.8        181.6 / 11.3
+core_clk    284.8 / 38.2        225.0 / 32.9        192.2 / 32.8
+cfg_clk     293.8 / 13.2        217.5 / 11.7        176.8 / 13.4
 ==========  ==================  ==================  ==================
 
 In the capture and shift modes both clocks run at 10 ns (scan shift at

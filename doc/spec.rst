@@ -40,9 +40,9 @@ core_clk, cfg_clk                           1.0 GHz, 500 MHz (2:1)           10.
 Loop latency, read edge to write edge       11 cycles (LT), 13 (precode)     5.2
 Iteration at rate 0.35, default table       374 cycles (N_R = 24)            8.2
 Frame at rate 0.35, 20 iterations           7,953 cycles, 217.2 Mb/s (B1)    8.4
-Synthesized cells, flops                    68,218, 13,592 (R2)              12
-Die outline                                 231.66 x 154.44 um (R2)          11.1
-Utilization, routed                         54.4%, target 54% (R2)           11.1
+Synthesized cells, flops                    68,218, 13,592 (R4)              12
+Die outline                                 231.66 x 154.44 um (R4)          11.1
+Utilization, routed                         54.2%, target 54% (R4)           11.1
 ==========================================  ===============================  =======
 
 2. Code
@@ -904,27 +904,25 @@ In run C1 four buffers brought it within 8.5 ps. Hold on the paths between the
 two clocks then rests on the matched trees and not on chance.
 
 The project's clock check (``scripts/clock_check.tcl``) measured the figures
-below on the database of run C1 after the tree and hold repair. Insertion delay
-is the latest arrival at a register or macro clock pin, and skew is the spread
-of those arrivals.
+below in run R4, after the tree stage and on the routed and extracted
+database. Insertion delay is the latest arrival at a register or macro clock
+pin, and skew is the spread of those arrivals.
 
-==========  ======  ==============  ========
-Clock       Corner  Insertion, ps   Skew, ps
-==========  ======  ==============  ========
-core_clk    SS      312.7           40.7
-core_clk    TT      243.6           36.3
-core_clk    FF      204.7           34.1
-cfg_clk     SS      300.2           10.1
-cfg_clk     TT      224.6           10.8
-cfg_clk     FF      181.6           11.3
-==========  ======  ==============  ========
+==========  ======  ======================  ======================
+Clock       Corner  Tree stage, ps          Routed, ps
+                    insertion / skew        insertion / skew
+==========  ======  ======================  ======================
+core_clk    SS      308.7 / 44.1            284.8 / 38.2
+core_clk    TT      239.5 / 33.7            225.0 / 32.9
+core_clk    FF      200.4 / 28.6            192.2 / 32.8
+cfg_clk     SS      299.0 / 10.0            293.8 / 13.2
+cfg_clk     TT      222.7 / 10.2            217.5 / 11.7
+cfg_clk     FF      180.6 / 11.7            176.8 / 13.4
+==========  ======  ======================  ======================
 
-Both clocks meet the limits at every corner. At SS the flow's own report on
-global-route parasitics of the same run gives 320.3 ps and 38.4 ps for
-core_clk, and 310.6 ps and 15.0 ps for cfg_clk. On the routed and extracted
-database (run R1) the project's check gives 289.6 ps and 38.5 ps for core_clk
-and 294.7 ps and 12.4 ps for cfg_clk at SS, and the sign-off clocks check
-passes.
+Both clocks meet the limits at every corner, and the sign-off clocks check
+passes. In run R3, built with obstruction awareness, core_clk read 76.5 ps of
+skew at SS after the tree stage and 62.4 ps routed.
 
 11.5 Timing budget
 ------------------

@@ -20,6 +20,7 @@ R1     7e7e1c9    routed, sign-off    +59.1    0      -0.7    0         0      1
 E1     0736463    hold ECO on R1      +59.1    0      +1.7    n/a       n/a    n/a          `e1_hold_eco.rst`
 R2     37b50d0    routed, sign-off    +54.7    0      +2.2    0         0      18,426       `r2_route_signoff.rst`
 R3     4d299b1    routed, sign-off    +47.9    0      +3.1    0         0      18,425       `r3_route_signoff.rst`
+R4     6dab7a2    clean clone, PASS   +51.2    0      +3.0    0         0      18,369       `r4_clean_signoff.rst`
 =====  =========  ==================  =======  =====  ======  ========  =====  ===========  ==============
 
 (a) one global-routing estimate pass on the placed database, before any
@@ -35,3 +36,7 @@ and area are the sign-off tool's, and its hold is the worst of every mode and
 corner (FF). R2 failed the static drop limit on VSS (3.02%). R3's grid and
 route were built at 0b1988c, its ECO, final database and sign-off at 4d299b1,
 and its drop is 1.57% (VDD).
+R4 ran every stage from synthesis in a clean clone at a3ca48b; its ECO stage
+and everything after it ran again at 6dab7a2 in the same clone, where the
+sign-off passed. Its slacks and area are the sign-off tool's, and its hold is
+the worst of every mode and corner (FF).
