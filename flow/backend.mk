@@ -37,7 +37,7 @@ fill:  $(FILL_ODB)
 final: $(FINAL_ODB) $(FINAL_GDS) $(FINAL_V)
 
 # ----------------------------------------------------------------------------
-# Corners: SS 0.63 V 100 C for setup, FF 0.77 V 25 C for hold
+# Corners: SS 0.63 V 100 C for setup, FF 0.77 V 0 C for hold
 # ----------------------------------------------------------------------------
 
 FF_GROUPS := $(subst _SS_,_FF_,$(CELL_GROUPS) $(EXTRA_GROUPS))
@@ -164,10 +164,11 @@ $(FINAL_GDS): $(FINAL_DEF) $(FLOW_DIR)/gds.py
 # 11. Hand-off views
 # ----------------------------------------------------------------------------
 
-VIEW_FILES := $(VIEWS_DIR)/rdec.gds $(VIEWS_DIR)/rdec.lef $(VIEWS_DIR)/rdec.v \
+MODES      := func capture shift
+VIEW_SDCS  := $(foreach mode,$(MODES),$(foreach corner,ss ff,$(VIEWS_DIR)/rdec_$(mode)_$(corner).sdc))
+VIEW_FILES := $(VIEWS_DIR)/rdec.gds $(VIEWS_DIR)/rdec.lef $(VIEWS_DIR)/rdec.v $(VIEWS_DIR)/rdec_phys.v \
               $(VIEWS_DIR)/rdec_ss.lib $(VIEWS_DIR)/rdec_ff.lib \
-              $(VIEWS_DIR)/rdec_ss.spef $(VIEWS_DIR)/rdec_ff.spef \
-              $(patsubst flow/sdc/%,$(VIEWS_DIR)/%,$(wildcard flow/sdc/*.sdc))
+              $(VIEWS_DIR)/rdec_ss.spef $(VIEWS_DIR)/rdec_ff.spef $(VIEW_SDCS)
 
 views: $(VIEW_FILES)
 
@@ -175,7 +176,7 @@ $(VIEWS_DIR)/inputs.sha: $(FINAL_ODB) FORCE
 	$(call stamp,$(FINAL_ODB) $(BE_COMMON) $(FLOW_DIR)/views.tcl,"")
 
 # Each corner in a session of its own; the slow one also writes the abstract
-$(VIEWS_DIR)/rdec_ss.lib $(VIEWS_DIR)/rdec_ss.spef $(VIEWS_DIR)/rdec.lef &: $(VIEWS_DIR)/inputs.sha
+$(VIEWS_DIR)/rdec_ss.lib $(VIEWS_DIR)/rdec_ss.spef $(VIEWS_DIR)/rdec.lef $(VIEWS_DIR)/rdec_phys.v &: $(VIEWS_DIR)/inputs.sha
 	@mkdir -p $(VIEWS_DIR)
 	$(call run_stage,views_ss,\
 	  CORNERS=ss IN_ODB=$(FINAL_ODB) VIEWS_DIR=$(VIEWS_DIR) WRITE_ABSTRACT=1 \
@@ -195,9 +196,32 @@ $(VIEWS_DIR)/rdec.v: $(FINAL_V)
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(VIEWS_DIR)/%.sdc: flow/sdc/%.sdc
-	@mkdir -p $(dir $@)
-	cp $< $@
+# Delivered constraints, one mode and corner a session, with the mean clock
+# arrival measured on that corner's parasitics
+$(VIEWS_DIR)/sdc_%.sha: $(VIEWS_DIR)/rdec_%.spef FORCE
+	$(call stamp,$< $(wildcard flow/sdc/*.sdc) $(FLOW_DIR)/sdc_standalone.tcl $(FLOW_DIR)/corners.tcl,"")
+
+define view_sdc_rule
+$(VIEWS_DIR)/rdec_$(1)_$(2).sdc: $(VIEWS_DIR)/sdc_$(2).sha
+	$$(call run_stage,sdc_$(1)_$(2),\
+	  CORNERS=$(2) BE_THREADS=2 IN_ODB=$(FINAL_ODB) IN_SPEF=$(VIEWS_DIR)/rdec_$(2).spef \
+	  MODE_SDC=flow/sdc/rdec_$(1).sdc OUT_SDC=$$@ \
+	    openroad -no_init -no_splash -threads 2 -exit $(FLOW_DIR)/sdc_standalone.tcl)
+endef
+$(foreach mode,$(MODES),$(foreach corner,ss ff,$(eval $(call view_sdc_rule,$(mode),$(corner)))))
+
+# ----------------------------------------------------------------------------
+# Hand-off folder
+# ----------------------------------------------------------------------------
+
+HANDOFF_DIR ?= $(BUILD)/handoff/rdec
+RUN         ?= unrecorded
+
+.PHONY: handoff
+
+handoff: views
+	$(PYTHON) flow/handoff.py --views $(VIEWS_DIR) --out $(HANDOFF_DIR) --run $(RUN) \
+	  --model model/rdec_model.py model/code_table.py
 
 # ----------------------------------------------------------------------------
 # Picture of the routed layout

@@ -121,6 +121,22 @@ mode     = "func"
 workload = "test=workload"
 
 # ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/rdec.lef"
+built     = "build/flow/views/rdec.lef"
+
+[[rebuilt]]
+committed = "views/rdec_ss.lib"
+built     = "build/flow/views/rdec_ss.lib"
+
+[[rebuilt]]
+committed = "views/rdec_ff.lib"
+built     = "build/flow/views/rdec_ff.lib"
+
+# ----------------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------------
 
