@@ -113,6 +113,25 @@ proc main {} {
 
     set macros [::clock_arrival::macros]
     set latencies [::clock_arrival::latencies]
+
+    # Write clocks of the register files launch nothing, so the search above
+    # passes them over; they are sinks of the tree all the same
+    set added 0
+    foreach instance [get_cells -filter "ref_name =~ fake*"] {
+        foreach pin [get_pins -of_objects $instance -filter "direction == input"] {
+            if {![sta::is_clock $pin]} continue
+            set found 0
+            dict for {clock pins} $latencies {
+                if {[dict exists $pins $pin]} { set found 1 }
+            }
+            if {$found} continue
+            dict for {clock by_corner} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+                dict set latencies $clock $pin $by_corner
+                incr added
+            }
+        }
+    }
+    puts "macro clock pins without a launch arc: $added"
     set faults {}
     set figures {}
     puts [format "%-8s %-7s %6s %8s %8s %8s" clock sinks count "min ps" "max ps" "skew ps"]
