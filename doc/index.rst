@@ -15,8 +15,10 @@ Specification            ``spec.rst``            code, arithmetic, memories, sch
                                                  scan, sizes by module, verification status
 Interface specification  ``interface.rst``       ports, stream formats, error codes, registers,
                                                  ordering and reset behaviour at the ports
-Integration notes        ``integration.rst``     clocks, resets, port budgets, software sequences,
-                                                 power share, hand-off views and their make
+Integration notes        ``integration.rst``     clocks, resets and scan chains, port budgets,
+                                                 pin map, software sequences, supply pins, power
+                                                 and the IR drop share, routing layers and
+                                                 keep-outs, hand-off views and their make
                                                  targets, test
 Design review            ``design_review.rst``   review findings, their fixes and the runs that
                                                  cover them

@@ -6,33 +6,39 @@ RDEC Soft-Input Raptor Decoder
 Integration Notes
 -----------------------------------------
 
+RDEC is placed in the chip as one hard macro of 231.66 x 154.44 um on ASAP7,
+with one supply, two clocks and 343 signal pins. Every figure below comes from
+run R4, the signed-off run (RDEC runs, section 1), unless another run is named.
+
 1. Clocks
 =========
 
+1.1 Clock pins
+--------------
+
 RDEC needs two clocks. core_clk runs at 1.0 GHz. cfg_clk runs at 500 MHz and is
-made outside the block by dividing core_clk by two. Every rising edge of
-cfg_clk must coincide with a rising edge of core_clk at the block's pins. The
-paths between the two clocks are timed as synchronous, with 1 ns in each
-direction, and the block contains no synchronizer between them. The block's
-analysis assumes that the two clocks arrive at its pins together and carries
-10 ps of hold uncertainty. An offset at the pins between a cfg_clk edge and the
-core_clk edge it coincides with therefore has to stay well inside 10 ps at every
-corner, or the crossing paths must be timed again with the offset as source
-latency.
+made outside the block by dividing core_clk by two. It rises with every second
+rising edge of core_clk, and the two edges must coincide at the block's pins.
+The paths between the two
+clocks are timed as synchronous, with 1 ns in each direction, and the block
+contains no synchronizer between them. The block's analysis assumes that the
+two clocks arrive at its pins together and carries 10 ps of hold uncertainty.
+An offset at the pins between a cfg_clk edge and the core_clk edge it
+coincides with therefore has to stay well inside 10 ps at every corner, or the
+crossing paths must be timed again with the offset as source latency.
 
-Inside the block each clock has its own tree. Insertion delay is at most 350 ps
-and skew at most 80 ps on both clocks at every corner. The cfg_clk tree is
-padded at its root to the mean arrival of the core_clk tree, and in run C1 the
-two means were within 8.5 ps at SS. The port budgets count from the mean clock
-arrival at the port registers, and the port registers are clocked within 30 ps
-of that mean. A neighbour that drives or samples these ports from its own flops
-without buffers can therefore close against the mean arrival and the 80 ps
-figure.
+1.2 Trees
+---------
 
-The routed trees of run R4 give the figures below, measured by the project's
-clock check on the extracted database. Insertion delay is the latest arrival
-at a register or macro clock pin, and skew is the spread of those arrivals.
-The Specification, section 11.4, describes the trees.
+Inside the block each clock has its own tree. Insertion delay is at most
+350 ps and skew at most 80 ps on both clocks at every corner, and the cfg_clk
+tree is padded at its root toward the mean arrival of the core_clk tree
+(Specification, section 11.4). The figures below were measured by the
+project's clock check on the routed database after the hold ECO, with its own
+extraction. Insertion delay is the latest arrival at a register clock pin or
+at one of the eight macro clock pins that launch read data, and skew is the
+spread of those arrivals. The final database's clock report gives the same
+figures at SS and FF.
 
 ==========  ==================  ==================  ==================
 Clock       SS, ps              TT, ps              FF, ps
@@ -42,11 +48,30 @@ core_clk    284.8 / 38.2        225.0 / 32.9        192.2 / 32.8
 cfg_clk     293.8 / 13.2        217.5 / 11.7        176.8 / 13.4
 ==========  ==================  ==================  ==================
 
-In the capture and shift modes both clocks run at 10 ns (scan shift at
-100 MHz).
+1.3 Mean arrival
+----------------
 
-2. Resets
-=========
+The port budgets of section 3 count from the mean clock arrival at the
+block's registers. The mean is taken over the clock pins of all 13,592
+registers, with the macros and the clock gates left out, and each arrival lies
+midway between its early and its late figure. The sign-off timing measures the
+mean in this way, and the final database's clock report gives the same values
+at SS and FF. The means are listed below.
+
+==========  ========  ========  ========
+Clock       SS, ps    TT, ps    FF, ps
+==========  ========  ========  ========
+core_clk    262.9     202.7     168.8
+cfg_clk     285.6     211.7     169.9
+==========  ========  ========  ========
+
+The delivered constraints of section 7 carry these values as numbers.
+
+2. Resets, modes and scan
+=========================
+
+2.1 Resets
+----------
 
 core_rst_n resets the core_clk domain and cfg_rst_n the cfg_clk domain. Both
 are active low and may be asserted and released at any time, independently of
@@ -72,28 +97,137 @@ clears the configuration, the table and the counters, and leaves a frame in
 progress to finish. In test_mode the synchronizers are bypassed and each reset
 port acts directly on its domain.
 
-3. Port timing
-==============
+2.2 Modes
+---------
+
+test_mode and scan_en come from the chip's test controller and are held at 0
+in operation. The three modes are listed below.
+
+=========  =========  =======  ========================================
+Mode       test_mode  scan_en  Clocks
+=========  =========  =======  ========================================
+func       0          0        core_clk 1.0 ns, cfg_clk 2.0 ns
+capture    1          0        both 10 ns (stuck-at capture)
+shift      1          1        both 10 ns (scan shift at 100 MHz)
+=========  =========  =======  ========================================
+
+test_mode holds every clock gate open and makes each reset port act directly
+on its domain. scan_en selects the scan input of every scan flop.
+
+2.3 Scan chains
+---------------
+
+Scan uses 16 chains, and no chain mixes clocks. The chains are listed below.
+
+========  ==============================  ========  ==============
+Chain     Ports                           Clock     Flops
+========  ==============================  ========  ==============
+0 to 13   scan_in[0:13], scan_out[0:13]   core_clk  877 each
+14        scan_in[14], scan_out[14]       core_clk  869
+15        scan_in[15], scan_out[15]       cfg_clk   441
+Total                                               13,588
+========  ==============================  ========  ==============
+
+Chain k runs from scan_in[k] to scan_out[k]. The lengths were counted on the
+routed netlist by following each chain from its scan_in port through buffers
+and inverters to the scan input of a flop, and on from that flop's output to
+the next, until scan_out was reached. The project's scan shift simulation
+passes on the same netlist, and the shift cycle at which each scan_out first
+carries data agrees with these lengths. The four flops of the two reset
+synchronizers are on no chain.
+
+3. Port timing and pins
+=======================
+
+3.1 Budgets
+-----------
 
 The budgets outside the block are listed below. They count from the mean clock
-arrival at the block's port registers, with the minimum delay at 0 ps. Each
-port is assumed to be driven by a BUFx2_ASAP7_75t_R and loaded as shown.
+arrival at the block's registers (section 1.3), with the minimum delay at 0 ps.
+Each port is assumed to be driven by a BUFx2_ASAP7_75t_R and loaded as shown.
 
-=====================  ========  ============  =============  =======
-Ports                  Clock     Input, ps     Output, ps     Load
-=====================  ========  ============  =============  =======
-s_llr_*                core_clk  400           400            4 fF
-m_dec_*                core_clk  500           500            10 fF
-s_cfg_*                cfg_clk   1,100         1,100          10 fF
-every port, capture    10 ns     4,000 (40%)   4,000 (40%)    10 fF
-and shift modes
-=====================  ========  ============  =============  =======
+=======================  ========  ============  =============  =======
+Ports                    Clock     Input, ps     Output, ps     Load
+=======================  ========  ============  =============  =======
+s_llr_*                  core_clk  400           400            4 fF
+m_dec_*                  core_clk  500           500            10 fF
+s_cfg_*                  cfg_clk   1,100         1,100          10 fF
+every port, test modes   10 ns     4,000 (40%)   4,000 (40%)    10 fF
+=======================  ========  ============  =============  =======
 
 The demapper sits next to the LLR port, so 400 ps covers its clock to Q and the
 wire. The decoded data crosses the modem to the link buffer, which takes 500 ps.
 The AXI4-Lite port has 1,100 ps each way of its 2 ns period. Timing is signed off
-at SS (0.63 V, 100 C) for setup and at FF for hold, with 30 ps of setup and
-10 ps of hold uncertainty.
+at SS (0.63 V, 100 C) for setup and at FF (0.77 V, 0 C) for hold, with 30 ps of
+setup and 10 ps of hold uncertainty.
+
+3.2 Pin map
+-----------
+
+Every signal pin is a rectangle 0.024 um wide and 0.300 um deep at the die
+edge. The pins are grouped by interface as listed below. Positions are pin
+centres in um from the die's south-west corner, along the edge the pins sit on.
+
++-------------------------+------+-------+-------+-------------+-------------+---------------------------------------------+
+| Ports                   | Pins | Side  | Layer | Span, um    | Pitch, um   | Order                                       |
++=========================+======+=======+=======+=============+=============+=============================================+
+| s_llr_*                 | 131  | west  | M4    | y 90.40 to  | 0.432 or    | tdata[0] at the south end, tdata[127] at    |
+|                         |      |       |       | 150.06      | 0.480       | y 148.67, then tlast, tready and tvalid to  |
+|                         |      |       |       |             |             | the north                                   |
++-------------------------+------+-------+-------+-------------+-------------+---------------------------------------------+
+| m_dec_*                 | 68   | east  | M4    | y 40.24 to  | 1.104       | tdata[0] at the south end, tdata[63] at     |
+|                         |      |       |       | 114.20      |             | y 109.79, then tlast, tready, tuser and     |
+|                         |      |       |       |             |             | tvalid to the north                         |
++-------------------------+------+-------+-------+-------------+-------------+---------------------------------------------+
+| cfg_clk, cfg_rst_n      | 2    | north | M5    | x 3.47 and  | 0.576       | at the west end                             |
+|                         |      |       |       | 4.04        |             |                                             |
++-------------------------+------+-------+-------+-------------+-------------+---------------------------------------------+
+| s_cfg_*                 | 106  | north | M5    | x 4.67 to   | 0.576 or    | from the west: araddr, arready, arvalid,    |
+|                         |      |       |       | 68.12       | 0.624       | awaddr, awready, awvalid, bready, bresp,    |
+|                         |      |       |       |             |             | bvalid, rdata, rready, rresp, rvalid,       |
+|                         |      |       |       |             |             | wdata, wready, wstrb, wvalid, each bus with |
+|                         |      |       |       |             |             | bit 0 to the west                           |
++-------------------------+------+-------+-------+-------------+-------------+---------------------------------------------+
+| scan_en, scan_in[15],   | 4    | north | M5    | x 68.70 to  | 0.576 or    | in that order from the west                 |
+| scan_out[15], test_mode |      |       |       | 70.52       | 0.624       |                                             |
++-------------------------+------+-------+-------+-------------+-------------+---------------------------------------------+
+| scan_in[0:14],          | 30   | north | M5    | x 90.20 to  | 1.536 to    | five groups about 30.7 um apart, group g    |
+| scan_out[0:14]          |      |       |       | 227.15      | 2.784 in a  | (0 to 4 from the west) holding chains g,    |
+|                         |      |       |       |             | group       | g + 5 and g + 10, each as scan_in then      |
+|                         |      |       |       |             |             | scan_out                                    |
++-------------------------+------+-------+-------+-------------+-------------+---------------------------------------------+
+| core_clk, core_rst_n    | 2    | north | M5    | x 125.29    | 1.536       | inside the second scan group, between       |
+|                         |      |       |       | and 126.83  |             | scan_in[6] and scan_out[6]                  |
++-------------------------+------+-------+-------+-------------+-------------+---------------------------------------------+
+
+The south edge has no pins. The LEF and the routed DEF place every pin alike.
+
+3.3 Flop-to-flop ports
+----------------------
+
+The neighbours drive and sample these ports from their own flops without
+buffers. The block's port registers are clocked close to the mean arrival of
+section 1.3. The sign-off clocks check holds each of them within 5% of the
+period or 30 ps of that mean (its rule on ASAP7), which it applies as 50 ps on
+core_clk and 100 ps on cfg_clk in the func mode and 500 ps in the test modes.
+The measured spread is listed below.
+
+==========  ===============  ===========  ===========  ===========  ========
+Clock       Port registers   SS, ps       TT, ps       FF, ps       Limit
+==========  ===============  ===========  ===========  ===========  ========
+core_clk    260              17.3         13.5         11.2         50 ps
+cfg_clk     70               4.3          5.6          6.8          100 ps
+==========  ===============  ===========  ===========  ===========  ========
+
+A neighbour therefore balances the flops that face these ports to the same
+mean arrival, counted from the common clock point of the chip, and then has the
+whole budget of section 3.1 for its clock to Q and the wire. Any offset of its
+flops from that mean comes out of the budget for setup, or out of the hold
+margin where its flops are clocked early. The chip's clock tree must reach the
+block's clock pin and the neighbour's so that, with each block's own insertion
+delay added, the arrivals at the facing flops agree at every corner. The
+insertion delay and skew limits of section 1.2 are the same for the
+neighbours.
 
 4. Software
 ===========
@@ -148,92 +282,204 @@ splits alone) to 4.0, and a mean below about 1.43 cannot reach n_lt = 4,937 in
 36 LT block rows and ends in a capacity error. The Specification, section 8,
 derives these figures.
 
-5. Power and IR drop
-====================
+5. Power
+========
 
-The block has one supply, VDD and VSS, at 0.7 V nominal. Its supply pins are
-M7 straps, 0.544 um wide, in VDD and VSS pairs running north to south at a
-pitch of 15.36 um, and the chip grid joins them from M8. Signals use M2 to M7
-only.
+5.1 Supply pins
+---------------
 
-The macro power figures are estimates (8 mW for each 256x256, 5 mW for the
-256x128 and 3 mW for each of the five 64x64 macros, 36 mW in all). The power of
-the logic comes from the routed design and the workload run: 117.9 mW in all
-in run R1.
+The block has one supply, VDD and VSS, at 0.7 V nominal (0.63 V at SS, 0.77 V
+at FF). Its supply pins are M7 straps that run north to south across the core,
+in pairs with the VSS strap to the west, as listed below. The chip grid joins
+them from M8.
 
-The static IR drop limit is 3% of the supply on each rail, measured from the
-block's M7 pins. The drop of the chip grid from the bumps to the M7 pins adds
-to the block's own drop, so the two share the 3%. The estimate for the densest
-load, a posterior bank, is about 8.5 mV (1.2%) where two M5 straps of each net
-cross the bank, and up to 14.8 mV (2.1%) where one does, as on two banks of the
-grid of run P1. The chip grid above the block may therefore use 0.9% (6.2 mV)
-on the present estimates, and 1.5% (10.5 mV) once every bank is crossed by two
-straps of each net. The IR check on the routed block with the workload power
-(run R1) gives 2.82%, so the block takes nearly all of the 3% and the chip grid
-above it has only 0.18% left; this share is open. The Specification, section 11.3,
-derives the estimates.
+==============================  ==========================================
+Item                            Value
+==============================  ==========================================
+Straps                          15 VDD and 15 VSS
+Width                           0.544 um
+Pitch between straps of a net   15.36 um
+Gap within a pair               1.0 um
+Centres, VSS                    x = 4.160 + 15.36 k um, k = 0 to 14
+Centres, VDD                    x = 5.704 + 15.36 k um, k = 0 to 14
+North-south extent              y = 2.151 to 152.289 um
+==============================  ==========================================
 
-6. Hand-off views
+5.2 Power at the workload
+-------------------------
+
+Power is taken from the sign-off power check on the routed netlist, with its
+extracted parasitics and the activity of the testbench's workload run (three
+frames at rate 0.35 back to back, 20 iterations, early stop off), at TT
+(0.7 V, 25 C) in the func mode. It is listed below.
+
+====================================  ========  ==========
+Part                                  mW        Basis
+====================================  ========  ==========
+Standard cells, clock network         8.2       measured
+Standard cells, registers             23.2      measured
+Standard cells, combinational         14.1      measured
+Macros, from their typical view       36.5      estimate
+Macros, stated figures                36.0      estimate
+Total                                 117.9
+====================================  ========  ==========
+
+The stated figures are 8 mW for each 256x256 macro, 5 mW for the 256x128 and
+3 mW for each 64x64, and the sign-off power check adds them to what the
+macros' typical view gives. The macros' 72.5 mW are therefore an estimate.
+Leakage is 1.1 mW of the total, of which the macros' typical views give
+1.03 mW (an estimate) and the standard cells 0.075 mW.
+
+5.3 Static IR drop
+------------------
+
+The static drop limit is 3% of the supply on each rail, 21 mV at 0.7 V, from
+the chip's bumps to the cells. The block's own drop, measured from its M7
+pins, and the drop of the chip grid above those pins add, so the two share the
+3%. The sign-off IR check at the power of section 5.2 gives the figures below.
+
+======  ======  ======  =======================  ==========================
+Rail    Drop    mV      Worst place              Left for the chip grid
+======  ======  ======  =======================  ==========================
+VDD     1.57%   11.0    posterior bank 2         1.43% (10.0 mV)
+VSS     1.45%   10.1    posterior bank 2         1.55% (10.9 mV)
+======  ======  ======  =======================  ==========================
+
+Both drops rest on the macros' estimated power and are estimates. The
+Specification, section 11.3, derives the grid.
+
+6. Routing
+==========
+
+The block uses M1 to M7. Its signals are routed on M2 to M7, with M1 holding
+only cell pins and the supply rails, and its supply grid uses M1, M2, M5, M6
+and M7, with the macros' own M4 stripes. The signal wire on each layer is
+listed below.
+
+=======  ===========  ======================================
+Layer    Signal, um   Supply
+=======  ===========  ======================================
+M1       0            standard cell rails
+M2       113,191.7    standard cell rails
+M3       165,436.6
+M4       107,154.2    macro supply stripes
+M5       32,049.6     straps at 5.4 um, 2.7 um over the banks
+M6       56,620.7     straps at 5.4 um
+M7       755.8        supply pins (section 5.1)
+M8, M9   0
+=======  ===========  ======================================
+
+The LEF obstructs M1 to M7 over the whole die, so the chip routes over the
+block on M8 and M9 only. The chip's M8 supply straps reach the block's M7
+supply pins through V7 vias. The chip should keep a placement halo of 2 um
+around the block, the same halo that the block keeps around its own macros.
+Outside the west and east edges the M4 tracks at the pins, and
+outside the north edge the M5 tracks, must stay free of blockages, so that each
+pin is reached straight on its own layer.
+
+7. Hand-off views
 =================
 
-The Makefile builds the hand-off views from the routed database with
-``make views``. The flow stages before it are make targets of their own,
-each of which builds the stages it needs. They are listed below in order, with
-the runs that have reached them (RDEC runs, section 1).
+7.1 Hand-off folder
+-------------------
 
-=============  ============================================================  =========
-Target         Stages                                                        Run
-=============  ============================================================  =========
-``place``      synthesis, floorplan, power grid, scan flop swap, global      P1
-               placement and chain stitching, repair, detailed placement
-``cts``        clock trees, cfg_clk padding, setup and hold repair           C1
-``grt``        global route, antenna check, repair on route estimates        C1
-``route``      detailed route                                                not run
-``fill``       filler cells                                                  not run
-``final``      final database, DEF, routed netlist, GDS                      not run
-``views``      the views below, one corner a session                         not run
-``signoff``    ``final``, then the sign-off of the block                     not run
-=============  ============================================================  =========
+``make handoff`` writes the hand-off views of the routed block to
+``build/handoff/rdec``, together with the reference model and a manifest. The
+files are listed below.
 
-The flow has been run through global route only, so no view exists yet. The
-views are written to ``build/flow/views`` and are listed below.
-
-================  ==================================  ===========================================
-View              File                                Content
-================  ==================================  ===========================================
-GDS               ``rdec.gds``                        standard cells and wiring, with the eight
-                                                      macros as empty cells, because the kit has
-                                                      no layout for them
-LEF               ``rdec.lef``                        abstract with pins on M4 (west and east)
-                                                      and M5 (north), M7 supply pins,
-                                                      obstructions on M1 to M7
-Liberty, SS       ``rdec_ss.lib``                     timing model at 0.63 V, 100 C
-Liberty, FF       ``rdec_ff.lib``                     timing model at the fast corner, for hold
-Netlist           ``rdec.v``                          routed Verilog netlist with scan chains,
-                                                      without taps and fillers
-SPEF              ``rdec_ss.spef``, ``rdec_ff.spef``  extracted parasitics, one file a corner
-SDC               ``rdec_func.sdc``,                  constraints for the func, capture and
-                  ``rdec_capture.sdc``,               shift modes
-                  ``rdec_shift.sdc``
-Reference model   ``model/rdec_model.py``             bit-exact Python model, in the repository
-================  ==================================  ===========================================
+========================  ======  ==============================================
+File                      Corner  Content
+========================  ======  ==============================================
+``rdec.gds``                      layout, with the eight memory macros as empty
+                                  cells, because the kit has no layout for them
+``rdec.lef``                      abstract with the pins of section 3.2, the M7
+                                  supply pins and obstructions on M1 to M7 over
+                                  the whole die
+``rdec_ss.lib``           SS      timing model at 0.63 V, 100 C
+``rdec_ff.lib``           FF      timing model at 0.77 V, 0 C
+``rdec.v``                        routed netlist with the scan chains, without
+                                  physical-only cells
+``rdec_phys.v``                   routed netlist with the tap and filler cells
+``rdec_ss.spef``          SS      extracted parasitics
+``rdec_ff.spef``          FF      extracted parasitics
+``rdec_func_ss.sdc``      SS      func mode constraints, standalone
+``rdec_func_ff.sdc``      FF      func mode constraints, standalone
+``rdec_capture_ss.sdc``   SS      capture mode constraints, standalone
+``rdec_capture_ff.sdc``   FF      capture mode constraints, standalone
+``rdec_shift_ss.sdc``     SS      shift mode constraints, standalone
+``rdec_shift_ff.sdc``     FF      shift mode constraints, standalone
+``model/rdec_model.py``           bit-exact reference model
+``model/code_table.py``           code tables of the reference model
+``MANIFEST.txt``                  every file with its size, SHA-256 and corner,
+                                  and the commit and run it came from
+========================  ======  ==============================================
 
 Each timing model is written in a session with one corner loaded, from a copy
-of the functional constraints without a driving cell on the ports, so that the
-fast view carries the fast clock to Q and no driving cell delay is counted
-twice at the chip level. The SRAM macros have only typical timing views,
-derated by 10%, so every figure that rests on them is an estimate.
+of the functional constraints without the driving cell on the ports. The fast
+model therefore carries the fast clock to output, and no driving cell delay is
+counted twice at the chip level. Every data port of the block is registered,
+so no arc of either model passes through a macro pin, and the macros enter the
+models only as loads on the core_clk tree. The inputs that the design ignores
+(s_cfg_araddr[1:0], s_cfg_awaddr[1:0], s_cfg_wdata[31:12], s_cfg_wdata[7:6]
+and s_cfg_wstrb[3:2]) and the constant outputs s_cfg_bresp and s_cfg_rresp
+carry no arc, and neither do scan_en and test_mode, which the func mode holds
+at 0.
 
-7. Test
+Each SDC file holds one mode at one corner and can be read without the
+project's scripts. It sources no tool script, and the mean clock arrival of
+section 1.3 is written in it as a number. Each input delay is the budget plus
+that mean, and each output delay the budget less it, so that the budgets keep
+their meaning with an ideal clock edge at the ports.
+
+The kit has one extraction rule set, so the two SPEF files hold the same
+parasitics. The GDS and the SPEF files record the time at which they were
+written, so their SHA-256 changes from one build to the next.
+
+The SRAM macros have only a typical view, and they are timed at SS and FF with
+a 10% derate. Every figure that rests on that view is an estimate: timing
+through the macro pins inside the block, the macros' share of power and
+leakage (section 5.2) and the static drop (section 5.3).
+
+Copies of ``rdec.lef``, ``rdec_ss.lib`` and ``rdec_ff.lib`` are kept in the
+repository under ``views/``, so that the chip can be floorplanned and timed
+without a build.
+
+7.2 Rebuilding the views
+------------------------
+
+The views are rebuilt from the repository with ``make handoff``, which builds
+every stage it needs. From an empty build folder this takes about three hours
+at 8 threads, most of it in detailed routing. The record of run R4, section
+Flow, gives the time of each stage. The stages are make targets of their own
+and are listed below in order. Run R4 ran every one of them from an empty
+build folder.
+
+=============  ============================================================
+Target         Stages
+=============  ============================================================
+``place``      synthesis, floorplan, power grid, scan flop swap, global
+               placement and chain stitching, repair, detailed placement
+``cts``        clock trees, cfg_clk padding, setup and hold repair
+``grt``        global route, antenna check, repair on route estimates
+``route``      detailed route
+``eco``        extraction, hold ECO by threshold-voltage swaps, driver
+               upsizing and incremental route
+``fill``       filler cells
+``final``      final database, DEF, routed netlist, GDS
+``views``      timing models, parasitics, abstract and netlists, one corner
+               a session, and the standalone SDC of each mode and corner
+``signoff``    ``final`` and ``views``, then the sign-off of the block and
+               the project's own checks
+``handoff``    ``views``, then the hand-off folder and its manifest
+=============  ============================================================
+
+8. Test
 =======
 
-Scan uses 16 chains on scan_in[15:0] and scan_out[15:0]. Chains 0 to 14 hold
-the core_clk flops (879 each, 867 in chain 14, in run P1) and chain 15 the 441
-cfg_clk flops, so scan_in[15] and scan_out[15] are timed against cfg_clk and
-the other scan ports against core_clk. The four reset synchronizer flops are on
-no chain. test_mode is 1 in both test modes. It holds every clock gate open and
-makes each reset port act directly on its domain. scan_en selects shift. The
-chip's test controller drives both clocks at 10 ns in test modes.
+Scan uses the 16 chains of section 2.3. scan_in[15] and scan_out[15] are timed
+against cfg_clk and the other scan ports against core_clk. The chip's test
+controller drives test_mode, scan_en and both clocks in the test modes
+(section 2.2).
 
 Every scan flop has only an inverted output, and each chain runs from that
 output to the scan input of the next flop, so the data inverts at every flop.

@@ -679,13 +679,14 @@ Total                                                                 1,026
 The macro area is 2 x (33.25 x 84) + 16.72 x 84 + 5 x (8.36 x 28) =
 5,586 + 1,404 + 1,170 = 8,161 um2.
 
-In run R2 the script applied the rule to the synthesized netlist, with the
-terms listed below. It counts 1,073 driven macro inputs, 47 more than the table
-above, because it also counts the 13 macro clock pins and the 34 tied inputs
-that synthesis drives through a buffer. The difference is 14 um2 of cells.
+In run R4 the script applied the rule to the synthesized netlist, with the
+terms listed below, which are the same as in run R2. It counts 1,073 driven
+macro inputs, 47 more than the table above, because it also counts the 13
+macro clock pins and the 34 tied inputs that synthesis drives through a
+buffer. The difference is 14 um2 of cells.
 
 ===================================================  ==========
-Term (run R2)                                        um2
+Term (run R4)                                        um2
 ===================================================  ==========
 0.97 x (8,921.6 synthesized + 990.9 scan swap)       9,615.1
 Hold buffers, 1,073 x 4 x 0.073                      312.9
@@ -713,15 +714,15 @@ Stage                                    Run    Std cells   Area,     Utilizatio
 =======================================  =====  ==========  ========  ===========
 Detailed placement, before the tree      P1     61,728      17,875    47%
 Repair at global route                   C1     68,955      18,571    49%
-Detailed placement, before the tree      R2     n/a         17,864    52%
-Repair at global route                   R2     n/a         18,567    54%
-Routed, after the hold ECO (sign-off)    R2     69,159      18,426    54.4%
+Detailed placement, before the tree      R4     n/a         17,864    52%
+Repair at global route                   R4     n/a         18,510    54%
+Routed, after the hold ECO (sign-off)    R4     68,372      18,369    54.2%
 =======================================  =====  ==========  ========  ===========
 
 Runs P1 and C1 used the old outline of 244.62 x 163.08 um. Every stage also
 holds the 8 macros and the taps. The standard cells stay well within the limit
-of 96,000. In run R2 the routed cells took 10,265 um2, the rule's estimate
-having been 10,258 um2, and the 54% target is met. The sign-off tool's area
+of 96,000. In run R4 the routed cells took 10,208 um2 against the rule's
+estimate of 10,258 um2, and the 54% target is met. The sign-off tool's area
 leaves the taps out, and the project's area check counts them.
 
 11.2 Macro placement and pins
@@ -766,9 +767,11 @@ core_clk, cfg_clk, core_rst_n, cfg_rst_n     north  M5
 test_mode, scan_en, scan_in, scan_out        north  M5
 ===========================================  =====  =====
 
-The west edge above the LLR memory and its halo is about 52 um long, so the
-131 LLR pins stand about 0.4 um apart, eight M4 tracks. Signals are routed on
-M2 to M7.
+The LLR pins are spread evenly on the west edge from 2 um above the halo of
+the LLR memory to 2 um below the north core edge, 60.1 um in all. The 131 pins
+therefore stand nine or ten M4 tracks (0.048 um) apart, and the abstract of
+run R4 has them 0.432 or 0.480 um apart between y = 90.40 and 150.06 um
+(Integration Notes, section 3.2). Signals are routed on M2 to M7.
 
 11.3 Power grid and IR drop
 ---------------------------
@@ -829,22 +832,39 @@ Between banks, 20 um pitch  17.9 to 18.5    10.4 to 10.7    8.7 to 9.2
 Between banks, 40 um pitch  24.8 to 25.4    16.8 to 17.1    15.1 to 15.6
 ==========================  ==============  ==============  ==============
 
-With a pair over each bank and two M5 straps of each net across it, the bank
-drops about 8.5 mV (1.2%), which leaves 12.5 mV of the 21 mV. A bank crossed by
-one M5 strap of a net, as banks 2 and 3 are in run P1, drops 13.4 to 14.8 mV
-(2.1%), still within the limit. The message and LLR memories drop about 4 mV
-at the same pitch. Pairs 40 um apart with none over the bank would leave only
-4 mV with two M5 straps and break the limit with one. The built pitch of
-15.36 um is finer than the 20 um of the estimate, so the table is on the safe
-side. The figures rest on the estimated macro powers and the assumed logic
-density. The IR check on the routed design with the workload power replaces
-them. On the routed designs the sign-off IR check, with the workload power of
-about 118 mW, found much more than the estimate. It gave 2.82% (19.7 mV) in
-run R1, and in run R2 3.02% (21.2 mV) on VSS at bank 3, which one VSS strap
-crossed, and 2.32% on VDD at bank 2, which one strap of each net crossed.
-That failure brought in the banks' own grid, and with it run R3 drops 1.57%
-(11.0 mV) on VDD and 1.45% (10.1 mV) on VSS, both at bank 2, which leaves
-about half of the 3% for the chip grid above the block.
+By this estimate, with a pair over each bank and two M5 straps of each net
+across it, the bank drops about 8.5 mV (1.2%), which leaves 12.5 mV of the
+21 mV. A bank crossed by one M5 strap of a net, as banks 2 and 3 were in runs
+P1 to R2, drops 13.4 to 14.8 mV (2.1%), still within the limit. The message
+and LLR memories drop about 4 mV at the same pitch. Pairs 40 um apart with
+none over the bank would leave only 4 mV with two M5 straps and break the
+limit with one. The built pitch of 15.36 um is finer than the 20 um of the
+estimate, so the table is on the safe side. These figures were estimated
+before layout from the stated macro powers and the assumed logic density.
+
+The sign-off IR check on the routed design, with the workload power, replaces
+these estimates, and it found much more. In run R1 it gave 2.82% (19.7 mV),
+and in run R2 3.02% (21.2 mV) on VSS at bank 3, which one VSS strap crossed,
+and 2.32% on VDD at bank 2, which one strap of each net crossed. That failure
+brought in the banks' own grid. The drops of run R4, the signed-off run, are
+listed below. The block's drop and that of the chip grid above its M7 pins
+add, so the two share the 3%, and the last column gives what the block leaves
+to the chip.
+
+======  =====  =====  =================  ==========================
+Rail    Drop   mV     Worst place        Left for the chip grid
+======  =====  =====  =================  ==========================
+VDD     1.57%  11.0   posterior bank 2   1.43% (10.0 mV)
+VSS     1.45%  10.1   posterior bank 2   1.55% (10.9 mV)
+======  =====  =====  =================  ==========================
+
+The check takes the workload power of 117.9 mW at TT. It adds the stated macro
+figures to what the macros' typical view gives, so each posterior bank draws
+about 8.5 mW (5.5 mW from the view and the stated 3 mW), and the macros draw
+72.5 mW of the total. Both drops and the shares left for the chip rest on that
+estimated power, so they are estimates. The built grid puts three M5 straps of
+each net and an M7 pair over every bank, for which the mesh above gives 5.9 to
+6.5 mV at 3 mW a bank.
 
 11.4 Clock trees
 ----------------
@@ -886,27 +906,36 @@ is therefore kept on the trunk nets only.
 
 The budgets are listed below.
 
-================================  ===========  ===========
-Figure                            Limit, ps    Target, ps
-================================  ===========  ===========
-core_clk insertion delay (SS)     350          300
-core_clk skew                     80           50
-cfg_clk insertion delay           350          core_clk mean
-                                               arrival +- 20
-cfg_clk skew                      80           40
-Port registers from the mean      30           20
-arrival
-================================  ===========  ===========
+================================  ==============  =============
+Figure                            Limit, ps       Target, ps
+================================  ==============  =============
+core_clk insertion delay (SS)     350             300
+core_clk skew                     80              50
+cfg_clk insertion delay           350             core_clk mean
+                                                  arrival +- 20
+cfg_clk skew                      80              40
+Port registers, func mode         50 (core_clk),  20
+                                  100 (cfg_clk)
+================================  ==============  =============
+
+The port register limit is that of the sign-off clocks check, which holds the
+registers on port paths within 5% of the period or 30 ps of the mean arrival
+(its rule on ASAP7). It applies this as 50 ps on core_clk and 100 ps on
+cfg_clk in the func mode, and as 500 ps in the test modes.
 
 The cfg_clk tree is much smaller, so BUFx4 delay buffers are inserted between
 its port and its root until its mean arrival at SS matches that of core_clk.
-In run C1 four buffers brought it within 8.5 ps. Hold on the paths between the
-two clocks then rests on the matched trees and not on chance.
+The buffers are counted at the tree stage, on placement parasitics. Hold on
+the paths between the two clocks then rests on matched trees and not on
+chance.
 
 The project's clock check (``scripts/clock_check.tcl``) measured the figures
 below in run R4, after the tree stage and on the routed and extracted
-database. Insertion delay is the latest arrival at a register or macro clock
-pin, and skew is the spread of those arrivals.
+database. Insertion delay is the latest arrival at a register clock pin or at
+one of the eight macro clock pins that launch read data, and skew is the
+spread of those arrivals. The five write clock pins of the posterior banks
+were added to the check after run R4, and on its routed database at SS they
+lie inside the range of the flops.
 
 ==========  ======  ======================  ======================
 Clock       Corner  Tree stage, ps          Routed, ps
@@ -923,6 +952,29 @@ cfg_clk     FF      180.6 / 11.7            176.8 / 13.4
 Both clocks meet the limits at every corner, and the sign-off clocks check
 passes. In run R3, built with obstruction awareness, core_clk read 76.5 ps of
 skew at SS after the tree stage and 62.4 ps routed.
+
+In run R4 four padding buffers left the cfg_clk mean arrival 7.6 ps after that
+of core_clk at SS, at the tree stage. The mean arrivals over the register
+clock pins of the routed and extracted database are listed below
+(Integration Notes, section 1.3).
+
+===========================  ========  ========  ========
+Clock                        SS, ps    TT, ps    FF, ps
+===========================  ========  ========  ========
+core_clk                     262.9     202.7     168.8
+cfg_clk                      285.6     211.7     169.9
+cfg_clk after core_clk       22.7      9.0       1.1
+===========================  ========  ========  ========
+
+At SS the routed trees miss the +-20 ps target by 2.7 ps, and at TT and FF
+they meet it. The target is not a sign-off limit. The paths between the two
+clocks are timed as built, with propagated clocks in every mode and corner,
+and they pass the sign-off timing. The worst hold path of the block at SS is
+one of them (the dropped-beat count from core_clk to cfg_clk, +26.0 ps).
+
+In run R4 the 260 port registers on core_clk lie at most 17.3 ps from the
+mean arrival (at SS) and the 70 on cfg_clk at most 6.8 ps (at FF) in the func
+mode, within the limits and the 20 ps target.
 
 11.5 Timing budget
 ------------------
@@ -960,40 +1012,64 @@ The port budgets count from the mean clock arrival at the port registers. The
 inside budgets below are the period less the outside budget, the 30 ps setup
 uncertainty and 30 ps of skew and OCV, and for inputs also the 25 ps setup.
 
-================  ========  ===========  ================  =================
-Ports             Clock     Outside, ps  Input inside, ps  Output inside, ps
-================  ========  ===========  ================  =================
-s_llr_*           core_clk  400          515               540
-m_dec_*           core_clk  500          415               440
-s_cfg_*           cfg_clk   1,100        815               840
-every port, test  10 ns     4,000        5,915             5,940
-modes
-================  ========  ===========  ================  =================
+======================  ========  ===========  ================  =================
+Ports                   Clock     Outside, ps  Input inside, ps  Output inside, ps
+======================  ========  ===========  ================  =================
+s_llr_*                 core_clk  400          515               540
+m_dec_*                 core_clk  500          415               440
+s_cfg_*                 cfg_clk   1,100        815               840
+every port, test modes  10 ns     4,000        5,915             5,940
+======================  ========  ===========  ================  =================
 
 The output inside budget runs from the clock edge to the pin and includes the
 clock to Q. Every port register is placed near its pins. On m_dec_* the ready
 input only sets one flop, which keeps the 415 ps input budget away from the
 192-bit beat buffer. Every port is driven by a BUFx2 outside the block, with
-loads of 4 fF on s_llr_* and 10 fF elsewhere. Threshold voltages are LVT and RVT, and
-SLVT is kept to at most 32% of the cells.
+loads of 4 fF on s_llr_* and 10 fF elsewhere. Threshold voltages are LVT and
+RVT, and SLVT is kept to at most 32% of the cells.
 
 The flow repairs setup with a 10 ps margin. It repairs hold with a 10 ps margin
 after the clock tree and with 3 ps at global route, where the full margin left
-the repair cycling on a few scan-input endpoints. The slacks of run C1, with
-propagated clocks, the derates and uncertainties above and global-route
-parasitics in the last row, are listed below.
+the repair cycling on a few scan-input endpoints. After routing, a hold ECO on
+the extracted database swaps LVT cells on the paths under a 3 ps hold margin
+for their RVT twins, which leaves the routing as it is. It then swaps the
+driver of any net over a slew or capacitance limit for the next wider cell of
+its family, which keeps every load on the net, and adds hold buffers only if
+a path still misses. The slacks of run R4 at each stage, with propagated
+clocks and the derates and uncertainties above, are listed below. Each stage
+uses its own parasitic estimate, and the last two rows are extracted.
 
-==================================  ==============  =============  ============
-Stage                               Setup WNS, SS   Hold WNS, FF   Hold buffers
-==================================  ==============  =============  ============
-Clock tree, after repair            +12.8 ps        +7.2 ps        6,074
-Global route, after repair          +25.7 ps        +3.1 ps        24 more
-==================================  ==============  =============  ============
+================================  =============  ============  ==============================
+Stage                             Setup WNS, SS  Hold WNS, FF  Cells added or changed
+================================  =============  ============  ==============================
+Clock tree, after repair          +15.7 ps       +8.2 ps       5,394 hold buffers
+Global route, after repair        +12.2 ps       +3.1 ps       21 more hold buffers
+Hold ECO, routed                  +51.3 ps       +3.0 ps       7 Vt swaps, 1 driver upsized
+Final database                    +51.2 ps       +3.0 ps       none
+================================  =============  ============  ==============================
 
-Global route ends with no overflow on any layer and no antenna violation. On
-the routed design (run R1) the sign-off timing gives +59.1 ps of setup at SS
-and +23.8 ps of hold at SS, and one hold miss of 0.7 ps at FF on a
-message-memory data input, in every mode, which is open.
+Global route ends with no overflow on any layer and no antenna violation. Run
+R4 is signed off, and its sign-off timing on the tool's own extraction gives
+the worst slacks below in the func mode. Hold is the same in the capture and
+shift modes.
+
+======  ==========  =========
+Corner  Setup, ps   Hold, ps
+======  ==========  =========
+SS      +51.2       +26.0
+TT      +231.5      +13.8
+FF      +296.7      +3.0
+======  ==========  =========
+
+Run R1 left one hold miss of 0.7 ps at FF on a message-memory data input. The
+hold ECO after routing was brought in for it, and from run R2 on every mode
+and corner meets hold.
+
+The block's hold margin is +3.0 ps at FF. Flat timing of a chip, with the
+block's routed netlist and parasitics read into it, may read hold inside the
+block 4 to 6 ps worse than the block timed alone, which is more than this
+margin. Hold at FF inside the block should therefore be timed again in the
+chip's flat analysis and not taken from the block's figure alone.
 
 11.6 Scan
 ---------
@@ -1009,16 +1085,16 @@ After global placement ``flow/scan_stitch.py`` stitches the chains by location.
 The core_clk flops are cut into 15 columns from west to east, and each column
 is one chain that runs down its west half and back up its east half. The
 columns take chains 0 to 14 in the order of their scan_in pins along the north
-edge. Chain 15 holds the cfg_clk flops. In run P1 the chains are as listed
-below.
+edge. Chain 15 holds the cfg_clk flops. The chains of run R4, counted on its
+routed netlist, are listed below.
 
 ========  ========  ==========  ======
 Chains    Clock     Flops       Total
 ========  ========  ==========  ======
-0 to 13   core_clk  879 each    12,306
-14        core_clk  867         867
+0 to 13   core_clk  877 each    12,278
+14        core_clk  869         869
 15        cfg_clk   441         441
-Total                           13,614
+Total                           13,588
 ========  ========  ==========  ======
 
 scan_in[15] and scan_out[15] are timed against cfg_clk and the other scan ports
@@ -1029,13 +1105,13 @@ from QN to the SI pin of the next flop, so the data inverts at every flop. All
 16 chains are of odd length, and each delivers the shifted data at scan_out
 inverted. Test patterns must be generated from the stitched netlist, which
 carries this polarity. The project's scan shift simulation passes through all
-16 chains on the database of run C1.
+16 chains on the routed netlist of run R4.
 
 12. Sizes by module
 ===================
 
 Each module is one file. The synthesized figures below come from the flow's
-per-module report of run P1 (``flow/module_cells.py``), with the planning
+per-module report of run R4 (``flow/module_cells.py``), with the planning
 estimates beside them. Areas are the Liberty areas from synthesis, and those of
 the memory wrappers are the areas of their macros. The copies column counts
 instances.
@@ -1049,10 +1125,10 @@ rdec_cfg             1       AXI4-Lite slave, registers, partition      2,500   
                              table, counters
 rdec_input           1       header check, discard rule, LLR memory     1,500     873          229     113.8
                              writes
-rdec_llr_window      1       LLR prefetch, per-check LLR selection      7,000     7,163        1,667   1,090.6
-rdec_rowgen          1       LFSR, partition lookup, permutation, row   3,000     8,906        1,212   1,080.2
+rdec_llr_window      1       LLR prefetch, per-check LLR selection      7,000     7,108        1,654   1,082.4
+rdec_rowgen          1       LFSR, partition lookup, permutation, row   3,000     8,957        1,199   1,079.1
                              descriptors
-rdec_sequencer       1       frame control, schedule, addresses,        3,000     3,273        761     422.8
+rdec_sequencer       1       frame control, schedule, addresses,        3,000     3,311        761     425.7
                              window holds, stop rule
 rdec_rotate          5       circulant rotate, forward and inverse      2,500     7,460        1,200   865.5
 rdec_permute         8       row permutation, forward and inverse       2,500     6,568        1,200   827.4
@@ -1065,22 +1141,22 @@ rdec_msg_mem         2       message memory wrapper                     0       
 rdec_llr_mem         1       LLR memory wrapper                         0         1            0       1,375.9
 rdec_clock_gate      71      ICGx1 wrapper                              0         71           0       18.6
 rdec_reset_sync      2       two-flop reset synchronizer                0         12           4       1.7
-Total                                                                   42,500    68,206       13,621  16,955.7
+Total                                                                   42,500    68,240       13,595  16,949.4
 ===================  ======  =========================================  ========  ===========  ======  =========
 
-The flattened netlist that the floorplan reads holds 68,192 cells and 13,618
-flops, a few less than the per-module sum, and without the macros 8,928 um2 of
-standard cells by their LEF areas (section 11.1).
+The flattened netlist that the floorplan reads holds 68,218 standard cells
+besides the 8 macros and 13,592 flops, a few less than the per-module sum, and
+8,921.6 um2 of standard cells by their LEF areas (section 11.1).
 
 The planned size is about 68,000 synthesized cells at eight rows a cycle, the
 figure of the first synthesis (68,206). It replaces the first estimate of
 48,000 placed cells, which did not count the pipeline registers below.
-Placement (run P1) holds 61,728 standard cells before the clock tree. Most of the difference is
-pipeline flops. The loop from posterior read to write-back has a fixed latency
-of 11 cycles (13 for precode), and every stage is registered across all 40
-lanes. The bit-to-check values formed in cycle 2 also wait in delay lines
+Placement in run P1 held 61,728 standard cells before the clock tree, and the
+routed block of run R4 holds 68,372. Most of the difference is pipeline
+flops. The loop from posterior read to write-back has a fixed latency of 11
+cycles (13 for precode), and every stage is registered across all 40 lanes. The bit-to-check values formed in cycle 2 also wait in delay lines
 until the new messages are added in cycle 8 (10 for precode). rdec_lane alone
-holds 4,243 flops, and the block holds 13,621 in all.
+holds 4,243 flops, and the block holds 13,592 in all (run R4).
 
 Rows per cycle (ROWS) is the only sizing parameter. Its other legal value, 6,
 would change the processing order and so the code (section 2.7), and it would

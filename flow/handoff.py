@@ -16,10 +16,6 @@ CORNERS = {
     "ff": "FF, 0.77 V, 0 C, minimum RC",
 }
 
-ESTIMATE = ("estimate: the memory macros have a typical view only, "
-            "timed at SS and FF with a 10% derate")
-
-
 def sha256(path):
     digest = hashlib.sha256()
     with open(path, "rb") as stream:
@@ -47,7 +43,8 @@ def view_list(views):
         ("rdec_phys.v", "-", "routed netlist with fill and tap cells"),
     ]
     for corner in ("ss", "ff"):
-        entries.append((f"rdec_{corner}.lib", corner, "timing model; arcs through memory pins: " + ESTIMATE))
+        entries.append((f"rdec_{corner}.lib", corner, "timing model, func mode; every port is registered, "
+                        "so no arc passes a memory pin"))
         entries.append((f"rdec_{corner}.spef", corner, "extracted parasitics"))
     for mode in ("func", "capture", "shift"):
         for corner in ("ss", "ff"):
@@ -90,9 +87,9 @@ def main():
         f"commit  {commit}",
         f"run     {args.run}",
         "",
-        "Figures through the memory macros' pins (timing, the Liberty arcs that",
-        "reach a macro, the macros' share of power and IR drop) rest on a",
-        "typical-only memory view and are estimates.",
+        "The memory macros have a typical view only and are timed at SS and FF",
+        "with a 10% derate, so timing through their pins inside the block, their",
+        "share of power and the static drop are estimates.",
         "ASAP7 has one extraction rule set, so the two SPEF files hold the same",
         "parasitics.",
         "",
