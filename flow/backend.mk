@@ -55,7 +55,10 @@ export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 export SETUP_MARGIN_PS      := 10
 export HOLD_MARGIN_PS       := 10
 export GRT_HOLD_MARGIN_PS   := 3
-export ECO_HOLD_MARGIN_PS   := 3
+
+# The ECO swaps toward 8 ps of hold at FF, because a flat analysis of the
+# chip can read hold inside a block 4 to 6 ps worse than the block alone
+export ECO_HOLD_MARGIN_PS   := 8
 export ECO_SWAP_SETUP_PS    := 40
 export ECO_SWAP_ROUNDS      := 8
 export CTS_CLUSTER_SIZE     := 24
