@@ -395,8 +395,14 @@ File                      Corner  Content
 ``rdec.lef``                      abstract with the pins of section 3.2, the M7
                                   supply pins and obstructions on M1 to M7 over
                                   the whole die
-``rdec_ss.lib``           SS      timing model at 0.63 V, 100 C
-``rdec_ff.lib``           FF      timing model at 0.77 V, 0 C
+``rdec_ss.lib``           SS      timing model at 0.63 V, 100 C, late clock to
+                                  output, read with ``-max``
+``rdec_ss_min.lib``       SS      the same model with the early clock to
+                                  output, read with ``-min``
+``rdec_ff.lib``           FF      timing model at 0.77 V, 0 C, late clock to
+                                  output, read with ``-max``
+``rdec_ff_min.lib``       FF      the same model with the early clock to
+                                  output, read with ``-min``
 ``rdec.v``                        routed netlist with the scan chains, without
                                   physical-only cells
 ``rdec_phys.v``                   routed netlist with the tap and filler cells
@@ -414,16 +420,41 @@ File                      Corner  Content
                                   and the commit and run it came from
 ========================  ======  ==============================================
 
-Each timing model is written in a session with one corner loaded, from a copy
-of the functional constraints without the driving cell on the ports. The fast
-model therefore carries the fast clock to output, and no driving cell delay is
-counted twice at the chip level. Every data port of the block is registered,
-so no arc of either model passes through a macro pin, and the macros enter the
-models only as loads on the core_clk tree. The inputs that the design ignores
+Each timing model is written in a session with one corner loaded, from the
+delivered func mode SDC of its corner, so the fast model carries the fast
+clock to output. The model writer of the flow's timing tool gives the arcs and
+their tables. Four of its figures would be wrong at a chip, and the flow
+replaces them with flat timing of the routed block at the same corner
+(``flow/model.tcl``, ``flow/model_annotate.py``):
+
+* The writer counts the port driving cell into every arc and a load that is
+  set while it runs into the output arcs a second time. The model is written
+  without either; the inputs take the slew that the driving cell gives them.
+* The writer keeps only the late clock to output, so a chip reading the model
+  for hold would see the late arrival: on the views of run R4, 14 to 31 ps
+  later than the early one on most outputs, and 150 to 190 ps later on
+  s_llr_tready, m_dec_tvalid and s_cfg_bvalid, which paths from the reset
+  synchronizers also reach. The early arrivals go into the ``_min`` library
+  of each corner, with the same arcs, checks and pins.
+* The writer sets the block's derates aside. A chip derates a model's delay
+  arcs but not its setup and hold checks, so each input check is measured
+  with the block's own derates: setup is the period less the slack from an
+  input delay of 0, and hold the negative hold slack, with no uncertainty.
+* The clock pins' clock tree paths are the writer's own.
+
+The reset inputs core_rst_n and cfg_rst_n are bounded in the block's SDC as
+wires, by ``set_max_delay -ignore_clock_latency`` with hold false, which a
+timing model's setup arc cannot carry. Their arcs are left as the writer gives
+them, and the chip must bound the two resets as the block's SDC does.
+
+Every data port of the block is registered, so no arc of either model passes
+through a macro pin, and the macros enter the models only as loads on the
+core_clk tree. The inputs that the design ignores
 (s_cfg_araddr[1:0], s_cfg_awaddr[1:0], s_cfg_wdata[31:12], s_cfg_wdata[7:6]
 and s_cfg_wstrb[3:2]) and the constant outputs s_cfg_bresp and s_cfg_rresp
 carry no arc, and neither do scan_en and test_mode, which the func mode holds
-at 0.
+at 0. Only the func mode is modelled; the test modes are timed at the chip
+from the netlist, the SPEF and the test mode SDC.
 
 Each SDC file holds one mode at one corner and can be read without the
 project's scripts. It sources no tool script, and the mean clock arrival of
@@ -440,7 +471,7 @@ a 10% derate. Every figure that rests on that view is an estimate: timing
 through the macro pins inside the block, the macros' share of power and
 leakage (section 5.2) and the static drop (section 5.3).
 
-Copies of ``rdec.lef``, ``rdec_ss.lib`` and ``rdec_ff.lib`` are kept in the
+Copies of ``rdec.lef`` and the four Liberty files are kept in the
 repository under ``views/``, so that the chip can be floorplanned and timed
 without a build.
 

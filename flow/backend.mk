@@ -169,23 +169,23 @@ $(FINAL_GDS): $(FINAL_DEF) $(FLOW_DIR)/gds.py
 
 MODES      := func capture shift
 VIEW_SDCS  := $(foreach mode,$(MODES),$(foreach corner,ss ff,$(VIEWS_DIR)/rdec_$(mode)_$(corner).sdc))
+VIEW_LIBS  := $(foreach corner,ss ff,$(VIEWS_DIR)/rdec_$(corner).lib $(VIEWS_DIR)/rdec_$(corner)_min.lib)
 VIEW_FILES := $(VIEWS_DIR)/rdec.gds $(VIEWS_DIR)/rdec.lef $(VIEWS_DIR)/rdec.v $(VIEWS_DIR)/rdec_phys.v \
-              $(VIEWS_DIR)/rdec_ss.lib $(VIEWS_DIR)/rdec_ff.lib \
-              $(VIEWS_DIR)/rdec_ss.spef $(VIEWS_DIR)/rdec_ff.spef $(VIEW_SDCS)
+              $(VIEWS_DIR)/rdec_ss.spef $(VIEWS_DIR)/rdec_ff.spef $(VIEW_SDCS) $(VIEW_LIBS)
 
 views: $(VIEW_FILES)
 
 $(VIEWS_DIR)/inputs.sha: $(FINAL_ODB) FORCE
-	$(call stamp,$(FINAL_ODB) $(BE_COMMON) $(FLOW_DIR)/views.tcl,"")
+	$(call stamp,$(FINAL_ODB) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/views.tcl,"")
 
-# Each corner in a session of its own; the slow one also writes the abstract
-$(VIEWS_DIR)/rdec_ss.lib $(VIEWS_DIR)/rdec_ss.spef $(VIEWS_DIR)/rdec.lef $(VIEWS_DIR)/rdec_phys.v &: $(VIEWS_DIR)/inputs.sha
+# Parasitics a corner a session; the slow one also writes the abstract
+$(VIEWS_DIR)/rdec_ss.spef $(VIEWS_DIR)/rdec.lef $(VIEWS_DIR)/rdec_phys.v &: $(VIEWS_DIR)/inputs.sha
 	@mkdir -p $(VIEWS_DIR)
 	$(call run_stage,views_ss,\
 	  CORNERS=ss IN_ODB=$(FINAL_ODB) VIEWS_DIR=$(VIEWS_DIR) WRITE_ABSTRACT=1 \
 	    $(BE_OPENROAD) $(FLOW_DIR)/views.tcl)
 
-$(VIEWS_DIR)/rdec_ff.lib $(VIEWS_DIR)/rdec_ff.spef &: $(VIEWS_DIR)/inputs.sha | $(VIEWS_DIR)/rdec_ss.lib
+$(VIEWS_DIR)/rdec_ff.spef: $(VIEWS_DIR)/inputs.sha | $(VIEWS_DIR)/rdec_ss.spef
 	@mkdir -p $(VIEWS_DIR)
 	$(call run_stage,views_ff,\
 	  CORNERS=ff IN_ODB=$(FINAL_ODB) VIEWS_DIR=$(VIEWS_DIR) WRITE_ABSTRACT=0 \
@@ -212,6 +212,21 @@ $(VIEWS_DIR)/rdec_$(1)_$(2).sdc: $(VIEWS_DIR)/sdc_$(2).sha
 	    openroad -no_init -no_splash -threads 2 -exit $(FLOW_DIR)/sdc_standalone.tcl)
 endef
 $(foreach mode,$(MODES),$(foreach corner,ss ff,$(eval $(call view_sdc_rule,$(mode),$(corner)))))
+
+# Timing models, a corner a session, from the delivered func constraints
+define view_lib_rule
+$(VIEWS_DIR)/model_$(1).sha: $(VIEWS_DIR)/rdec_func_$(1).sdc FORCE
+	$$(call stamp,$(VIEWS_DIR)/rdec_$(1).spef $$< $(VIEWS_DIR)/rdec_func_$(1).slews $(FLOW_DIR)/model.tcl \
+	  $(FLOW_DIR)/model_annotate.py $(FLOW_DIR)/corners.tcl,"")
+
+$(VIEWS_DIR)/rdec_$(1).lib $(VIEWS_DIR)/rdec_$(1)_min.lib &: $(VIEWS_DIR)/model_$(1).sha
+	$$(call run_stage,model_$(1),\
+	  CORNERS=$(1) BE_THREADS=2 IN_ODB=$(FINAL_ODB) IN_SPEF=$(VIEWS_DIR)/rdec_$(1).spef \
+	  IN_SDC=$(VIEWS_DIR)/rdec_func_$(1).sdc IN_SLEWS=$(VIEWS_DIR)/rdec_func_$(1).slews \
+	  OUT_LIB=$(VIEWS_DIR)/rdec_$(1).lib OUT_MIN_LIB=$(VIEWS_DIR)/rdec_$(1)_min.lib PYTHON=$(PYTHON) \
+	    openroad -no_init -no_splash -threads 2 -exit $(FLOW_DIR)/model.tcl)
+endef
+$(foreach corner,ss ff,$(eval $(call view_lib_rule,$(corner))))
 
 # ----------------------------------------------------------------------------
 # Hand-off folder

@@ -43,8 +43,10 @@ def view_list(views):
         ("rdec_phys.v", "-", "routed netlist with fill and tap cells"),
     ]
     for corner in ("ss", "ff"):
-        entries.append((f"rdec_{corner}.lib", corner, "timing model, func mode; every port is registered, "
-                        "so no arc passes a memory pin"))
+        entries.append((f"rdec_{corner}.lib", corner, "timing model, func mode, late clock to output "
+                        "(read with -max); no arc passes a memory pin"))
+        entries.append((f"rdec_{corner}_min.lib", corner, "timing model, func mode, early clock to output "
+                        "(read with -min)"))
         entries.append((f"rdec_{corner}.spef", corner, "extracted parasitics"))
     for mode in ("func", "capture", "shift"):
         for corner in ("ss", "ff"):

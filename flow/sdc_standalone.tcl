@@ -29,6 +29,21 @@ foreach clock $clocks {
     dict set sinks $clock [dict size $pins]
 }
 
+# Input slews that the port driver gives, for the timing model, which is
+# written without the driver
+set slews [open [file rootname $out_sdc].slews w]
+puts $slews "# port rise_max fall_max rise_min fall_min (ps)"
+set rows {}
+foreach port [all_inputs] {
+    set values {}
+    foreach property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+        lappend values [format "%.3f" [get_property $port $property]]
+    }
+    lappend rows "[get_full_name $port] [join $values " "]"
+}
+puts $slews [join [lsort $rows] "\n"]
+close $slews
+
 # ----------------------------------------------------------------------------
 # Text of the mode's constraints, resolved
 # ----------------------------------------------------------------------------

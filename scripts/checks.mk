@@ -29,13 +29,14 @@ CHECK_FINAL_V  ?= $(or $(FINAL_V),$(CHECK_FLOW)/final/rdec_final.v)
 CHECK_NETLIST  ?= $(firstword $(wildcard $(CHECK_FINAL_V)) $(CHECK_FINAL))
 
 .PHONY: own-checks check-scan check-xprop check-clocks check-area check-vt check-fanout own-checks-fail
+.PHONY: check-timing-model timing-model-fail
 
 # Every check runs, one at a time to hold the thread budget, before the verdict
 CHECK_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 own-checks:
 	$(MAKE) --no-print-directory -j1 -k -f $(CHECK_MAKEFILE) \
-	  check-scan check-xprop check-clocks check-area check-vt check-fanout
+	  check-scan check-xprop check-clocks check-area check-vt check-fanout check-timing-model
 
 check-scan:
 	$(PYTHON) scripts/scan_shift_sim.py $(CHECK_NETLIST) --scratch $(CHECK_OUT)/scan
@@ -68,6 +69,24 @@ check-fanout:
 	$(PYTHON) scripts/fanout_check.py $(CHECK_FINAL) --scratch $(CHECK_OUT)/fanout
 
 # ----------------------------------------------------------------------------
+# Timing model against flat timing
+# ----------------------------------------------------------------------------
+
+# Max and min Liberty, parasitics and the delivered SDC of each corner, all in
+# the flow's views folder unless set apart for a run by hand
+CHECK_VIEWS     ?= $(or $(VIEWS_DIR),$(CHECK_FLOW)/views)
+CHECK_VIEW_LIBS ?= $(CHECK_VIEWS)
+CHECK_VIEW_SDCS ?= $(CHECK_VIEWS)
+TIMING_MODEL    := $(PYTHON) scripts/timing_model_compare.py --netlist $(CHECK_FINAL_V) --threads $(CHECK_THREADS)
+
+timing_model_view = --view $(1) $(2)/rdec_$(1).lib $(2)/rdec_$(1)_min.lib \
+  $(CHECK_VIEW_SDCS)/rdec_func_$(1).sdc $(CHECK_VIEWS)/rdec_$(1).spef
+
+check-timing-model:
+	$(TIMING_MODEL) --scratch $(CHECK_OUT)/timing_model \
+	  $(call timing_model_view,ss,$(CHECK_VIEW_LIBS)) $(call timing_model_view,ff,$(CHECK_VIEW_LIBS))
+
+# ----------------------------------------------------------------------------
 # Bad inputs: every check must fail on each, with its own FAIL line
 # ----------------------------------------------------------------------------
 
@@ -98,4 +117,21 @@ own-checks-fail:
 	$(call expect_fail,area-missing,$(CHECK_ODB_PYTHON) scripts/area_check.py $(ABSENT).odb)
 	$(call expect_fail,vt-missing,$(PYTHON) scripts/vt_share.py $(ABSENT).odb)
 	$(call expect_fail,fanout-missing,$(PYTHON) scripts/fanout_check.py $(ABSENT).odb)
+	@$(MAKE) --no-print-directory -f $(CHECK_MAKEFILE) timing-model-fail
 	@echo "own-checks-fail: PASS every check failed on its bad inputs"
+
+# A fast model written with the slow corner loaded as well, so that the
+# flat paths it measures take the slow delays where they are the worst
+BOTH_LOADED := $(BAD)/model_both_corners
+CHECK_SLEWS ?= $(CHECK_VIEW_SDCS)/rdec_func_ff.slews
+
+timing-model-fail:
+	@mkdir -p $(BOTH_LOADED)
+	@rm -f $(BOTH_LOADED)/rdec_ff.lib $(BOTH_LOADED)/rdec_ff_min.lib
+	@CORNERS="ff ss" BE_THREADS=$(CHECK_THREADS) IN_ODB=$(CHECK_FINAL) IN_SPEF=$(CHECK_VIEWS)/rdec_ff.spef \
+	  IN_SDC=$(CHECK_VIEW_SDCS)/rdec_func_ff.sdc IN_SLEWS=$(CHECK_SLEWS) \
+	  OUT_LIB=$(BOTH_LOADED)/rdec_ff.lib OUT_MIN_LIB=$(BOTH_LOADED)/rdec_ff_min.lib PYTHON=$(PYTHON) \
+	  FLOW_DIR=flow $(CHECK_OPENROAD) flow/model.tcl > $(BOTH_LOADED)/model.log 2>&1 || \
+	  { tail -20 $(BOTH_LOADED)/model.log; echo "timing-model-fail: no model written with both corners loaded"; exit 1; }
+	$(call expect_fail,timing-model-both-corners,$(TIMING_MODEL) --scratch $(BAD)/timing_model $(call timing_model_view,ff,$(BOTH_LOADED)))
+	$(call expect_fail,timing-model-missing,$(TIMING_MODEL) --scratch $(BAD)/timing_model $(call timing_model_view,ff,$(ABSENT:%/rdec_missing=%)))

@@ -133,8 +133,16 @@ committed = "views/rdec_ss.lib"
 built     = "build/flow/views/rdec_ss.lib"
 
 [[rebuilt]]
+committed = "views/rdec_ss_min.lib"
+built     = "build/flow/views/rdec_ss_min.lib"
+
+[[rebuilt]]
 committed = "views/rdec_ff.lib"
 built     = "build/flow/views/rdec_ff.lib"
+
+[[rebuilt]]
+committed = "views/rdec_ff_min.lib"
+built     = "build/flow/views/rdec_ff_min.lib"
 
 # ----------------------------------------------------------------------------
 # Faults
