@@ -12,8 +12,8 @@ import subprocess
 import sys
 
 CORNERS = {
-    "ss": "SS, 0.63 V, 100 C, maximum RC",
-    "ff": "FF, 0.77 V, 0 C, minimum RC",
+    "ss": "SS, 0.63 V, 100 C",
+    "ff": "FF, 0.77 V, 0 C",
 }
 
 def sha256(path):
