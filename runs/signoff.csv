@@ -7,10 +7,10 @@ rdec,die_area_um2,35777.6
 rdec,die_aspect_ratio,1.5
 rdec,excepted_endpoints,12
 rdec,exceptions,10
-rdec,hold_slack_ns,0.003036
+rdec,hold_slack_ns,0.007987
 rdec,max_delays_ns,1
 rdec,period_ns,1
-rdec,power_mw,117.9
+rdec,power_mw,117.892
 rdec,setup_slack_ns,0.051196
 rdec,synth_cells,68218
 rdec,timed_endpoints,85133
