@@ -8,7 +8,7 @@ Integration Notes
 
 RDEC is placed in the chip as one hard macro of 231.66 x 154.44 um on ASAP7,
 with one supply, two clocks and 343 signal pins. Every figure below comes from
-run R4, the signed-off run (RDEC runs, section 1), unless another run is named.
+run R5, the release run (RDEC runs, section 1), unless another run is named.
 
 1. Clocks
 =========
@@ -475,15 +475,59 @@ Copies of ``rdec.lef`` and the four Liberty files are kept in the
 repository under ``views/``, so that the chip can be floorplanned and timed
 without a build.
 
-7.2 Rebuilding the views
+7.2 Timing-model check
+----------------------
+
+``make check-timing-model`` (``scripts/timing_model_compare.py``) times the
+routed block flat, from its netlist and SPEF, and then through its models, a
+wrapper holding one rdec cell read with ``-max rdec_<corner>.lib`` and ``-min
+rdec_<corner>_min.lib``. Both sessions read the delivered func SDC of the
+corner unchanged, derates, driving cells and loads included. The check compares
+the worst setup and hold slack of every port, and the earliest and latest
+clock arrival at the registers with the model's pin arrival plus its clock
+tree path, and fails on any difference over 5 ps. The resets are printed but
+not compared (section 7.1). On the views of run R5 it passed; the worst port
+of each group, model less flat, is listed below in ps.
+
+=================  =========  =========  =========  =========
+Port group         SS setup   SS hold    FF setup   FF hold
+=================  =========  =========  =========  =========
+s_llr inputs       +2.22      +0.41      +1.04      +0.13
+m_dec_tready       +2.21      +0.34      +1.02      +0.05
+s_cfg inputs       +0.46      +0.50      +0.20      +0.21
+scan_in[14:0]      +2.21      +0.34      +1.03      +0.06
+scan_in[15]        +0.45      +0.44      +0.18      +0.19
+s_llr_tready       +0.07      +2.03      +0.06      +0.85
+m_dec outputs      +0.37      +1.88      +0.36      +0.67
+s_cfg outputs      +0.69      +0.09      +0.68      -0.38
+scan_out[14:0]     +0.44      +1.85      +0.39      +0.65
+scan_out[15]       +0.51      +0.07      +0.50      -0.22
+=================  =========  =========  =========  =========
+
+The model's clock insertion is within 2.4 ps of the flat arrivals on both
+clocks at both corners (core_clk latest 295.4 ps at SS and 198.8 ps at FF,
+with the port's driving cell). A model for FF written with the slow corner
+loaded as well failed the check by up to 278 ps, and a missing Liberty file
+failed it too (``make own-checks-fail``).
+
+A model written with the port driving cell kept, the fault that the model
+writer's notes warn of, differed by at most 4.4 ps at FF on a clock-tree
+database with estimated parasitics, inside the 5 ps bar, so the check does
+not by itself catch that fault at FF; the flow writes the models without the
+driving cell for that reason.
+
+7.3 Rebuilding the views
 ------------------------
 
 The views are rebuilt from the repository with ``make handoff``, which builds
-every stage it needs. From an empty build folder this takes about three hours
-at 8 threads, most of it in detailed routing. The record of run R4, section
-Flow, gives the time of each stage. The stages are make targets of their own
-and are listed below in order. Run R4 ran every one of them from an empty
-build folder.
+every stage it needs. From an empty build folder its stages took 2 h 27 min to the
+GDS and 15 min more for the views in run R5, at 8 threads, most of it in
+detailed routing and the hold ECO's incremental route. The record of run R5,
+section Flow, gives the time of each stage. The stages are make targets of
+their own and are listed below in order. Run R5 ran every one of them from an
+empty build folder. The GDS and SPEF files differ in their time stamps from
+one build to the next; the LEF and Liberty files are compared with the
+committed copies by the sign-off's rebuilt check.
 
 =============  ============================================================
 Target         Stages

@@ -1031,11 +1031,13 @@ RVT, and SLVT is kept to at most 32% of the cells.
 The flow repairs setup with a 10 ps margin. It repairs hold with a 10 ps margin
 after the clock tree and with 3 ps at global route, where the full margin left
 the repair cycling on a few scan-input endpoints. After routing, a hold ECO on
-the extracted database swaps LVT cells on the paths under a 3 ps hold margin
-for their RVT twins, which leaves the routing as it is. It then swaps the
+the extracted database swaps LVT cells on the paths under an 8 ps hold margin
+at FF for their RVT twins, which leaves the routing as it is. The margin is
+the 4 to 6 ps by which a chip's flat timing can read hold inside a block
+worse than the block alone, with some to spare. It then swaps the
 driver of any net over a slew or capacitance limit for the next wider cell of
 its family, which keeps every load on the net, and adds hold buffers only if
-a path still misses. The slacks of run R4 at each stage, with propagated
+a path still misses. The slacks of run R5 at each stage, with propagated
 clocks and the derates and uncertainties above, are listed below. Each stage
 uses its own parasitic estimate, and the last two rows are extracted.
 
@@ -1044,32 +1046,39 @@ Stage                             Setup WNS, SS  Hold WNS, FF  Cells added or ch
 ================================  =============  ============  ==============================
 Clock tree, after repair          +15.7 ps       +8.2 ps       5,394 hold buffers
 Global route, after repair        +12.2 ps       +3.1 ps       21 more hold buffers
-Hold ECO, routed                  +51.3 ps       +3.0 ps       7 Vt swaps, 1 driver upsized
-Final database                    +51.2 ps       +3.0 ps       none
+Detailed route, extracted         +51.3 ps       +1.0 ps       none
+Hold ECO, routed                  +51.3 ps       +5.1 ps       194 Vt swaps, 1 driver upsized
+Final database                    +51.2 ps       +5.1 ps       none
 ================================  =============  ============  ==============================
 
 Global route ends with no overflow on any layer and no antenna violation. Run
-R4 is signed off, and its sign-off timing on the tool's own extraction gives
-the worst slacks below in the func mode. Hold is the same in the capture and
-shift modes.
+R5, the release run, is signed off, and its sign-off timing on the tool's own
+extraction gives the worst slacks below in the func mode. Hold is the same in
+the capture and shift modes.
 
 ======  ==========  =========
 Corner  Setup, ps   Hold, ps
 ======  ==========  =========
 SS      +51.2       +26.0
-TT      +231.5      +13.8
-FF      +296.7      +3.0
+TT      +231.5      +15.5
+FF      +296.7      +8.0
 ======  ==========  =========
+
+The flow's own worst hold at FF, +5.1 ps, is on scan_in[2], which the flow
+times with scan_en free; the sign-off modes hold scan_en by case analysis and
+time scan_in in the shift mode, whose worst hold is +8.0 ps as in the func
+mode. At FF, paths into the posterior memories' write data (estimates, since
+the macros have a typical view only) and flop-to-flop paths such as
+u_lane.new_msg_c9[182] to g_row[6].u_permute.bank_msg[1] share the +8.0 ps.
 
 Run R1 left one hold miss of 0.7 ps at FF on a message-memory data input. The
 hold ECO after routing was brought in for it, and from run R2 on every mode
 and corner meets hold.
 
-The block's hold margin is +3.0 ps at FF. Flat timing of a chip, with the
-block's routed netlist and parasitics read into it, may read hold inside the
-block 4 to 6 ps worse than the block timed alone, which is more than this
-margin. Hold at FF inside the block should therefore be timed again in the
-chip's flat analysis and not taken from the block's figure alone.
+The block's hold margin is +8.0 ps at FF in the sign-off timing. Flat timing
+of a chip, with the block's routed netlist and parasitics read into it, may
+read hold inside the block 4 to 6 ps worse than the block timed alone, which
+this margin covers by 2 ps; no flat run of a chip has been made.
 
 11.6 Scan
 ---------

@@ -21,6 +21,7 @@ E1     0736463    hold ECO on R1      +59.1    0      +1.7    n/a       n/a    n
 R2     37b50d0    routed, sign-off    +54.7    0      +2.2    0         0      18,426       `r2_route_signoff.rst`
 R3     4d299b1    routed, sign-off    +47.9    0      +3.1    0         0      18,425       `r3_route_signoff.rst`
 R4     6dab7a2    clean clone, PASS   +51.2    0      +3.0    0         0      18,369       `r4_clean_signoff.rst`
+R5     f845765    release 1.0, PASS   +51.2    0      +8.0    0         0      18,369       `r5_release.rst`
 =====  =========  ==================  =======  =====  ======  ========  =====  ===========  ==============
 
 (a) one global-routing estimate pass on the placed database, before any
@@ -40,3 +41,8 @@ R4 ran every stage from synthesis in a clean clone at a3ca48b; its ECO stage
 and everything after it ran again at 6dab7a2 in the same clone, where the
 sign-off passed. Its slacks and area are the sign-off tool's, and its hold is
 the worst of every mode and corner (FF).
+R5 built every stage up to the final database in a clean clone at 48ae177,
+its views at d094d82, and was signed off with ``--record`` at 98c3b8a and
+with ``--release`` at f845765, all in the same clone and build; it is the
+release run of 1.0. Its slacks and area are the sign-off tool's, and its hold
+is the worst of every mode and corner (FF).
