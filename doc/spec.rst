@@ -1116,6 +1116,96 @@ inverted. Test patterns must be generated from the stitched netlist, which
 carries this polarity. The project's scan shift simulation passes through all
 16 chains on the routed netlist of run R4.
 
+11.7 Spare cells
+----------------
+
+The block carries spare cells in its base layers, so that a small functional
+fix after the chip's base masks are made can be done in metal alone. The
+spares are grouped, and every group holds the same mix of twelve cells and one
+tie cell, all RVT. RVT keeps a later fix from spending the hold margin of
+section 11.5 and from counting against the SLVT share.
+
+The mix follows the functions that the block's own netlist uses most and what
+a small fix usually needs. The netlist of run R5 after the scan swap holds,
+besides its 13,588 scan flops, 11,718 inverters, 4,527 AO21, 3,266 NAND2, 2,806 OR3,
+2,406 OA211, 2,145 XNOR2, 2,143 NOR2, 2,085 OA21 and 1,871 AND2 cells. The
+mix of one group is listed below.
+
+=========  ============  =====  ===========  ==============================================
+Name       Cell          Count  Kind         Typical use in a fix
+=========  ============  =====  ===========  ==============================================
+inv0/inv1  INVx2         2      inverter     invert a signal; an inverter pair delays one
+buf        BUFx2         1      inverter     split a load, delay a hold-critical path
+nand2      NAND2x1       1      two-input    gate an enable, with an inverter an AND
+nor2       NOR2x1        1      two-input    gate an active-low enable
+and2       AND2x2        1      two-input    gate an enable or a valid
+xnor2      XNOR2x1       1      two-input    add a bit to an equality compare
+ao21       AO21x1        1      complex      add a term to a set or hold condition
+oa21       OA21x2        1      complex      add a term to a qualified enable
+aoi22      AOI22x1       1      complex      a 2:1 select, with an inverter
+oa211      OA211x2       1      complex      an enable with two qualifiers, as in the
+                                             netlist's compare logic
+dff        DFFHQNx1      1      flop         hold or delay one state bit
+tie        TIELOx1       1      (tie)        drives every spare input of its group
+=========  ============  =====  ===========  ==============================================
+
+The block has 60 groups, so 720 spare cells and 60 tie cells, or 1.06% of the
+68,218 synthesized cells. A group's cells take 1.41 um2, two rows of at most
+2.92 um, and the 60 groups add 84.9 um2 of cell area, 0.25% of the core.
+
+The groups are placed after global placement, before the electrical repair,
+the detailed placement and the clock tree, by ``flow/spares.py``. It splits
+the placed logic cells by recursive bisection, each cut halving the cells
+along the longer side of their box, into 60 shares of 1,020 or 1,021 cells
+each. Each group sits at the mean position of its share. The groups therefore
+form a regular pattern by cell count, and they lie closer together where the
+logic is dense, in the lane and check-unit logic under the posterior banks,
+the LLR window and the row generator. No group lies within 6 um of a macro,
+which keeps them out of the 2 um halos and the 4 um pin strips of section
+11.2. There the hold buffers of the 1,026 driven macro inputs, the clock
+buffers of the macro clock pins and the banks' own M5 straps at 2.7 um already
+crowd the channels beside the posterior banks and the message hub.
+A share whose mean falls there, or on a macro, takes the nearest free place
+outside that clearance. The detailed placement then legalizes the groups with
+the logic.
+
+Every input of a spare is tied low through the group's tie cell, on the net
+``spare_gNN_tie_lo``, and every output is left open. The spare flop's clock is
+on the core_clk tree, which the tree builder balances with the other sinks, so
+a fix that uses it adds no clock sink and leaves the tree as built. It has no
+reset, as no ASAP7 scan flop has one, and a fix builds a synchronous reset
+with a spare gate in front of its D pin. The spare flops are on no scan chain
+and have no scan input. A fix that uses one puts a flop into the logic that
+scan can neither load nor observe, so the faults of its cone drop from the
+test coverage. The spares' own faults cannot be detected in any case, since
+their inputs are tied and their outputs unused. A flop of cfg_clk needs a
+clock rewire of the cfg_clk tree, because every spare flop is on core_clk.
+
+The cells are named ``spare_gNN_NAME``, with NN the group (00 to 59) and NAME
+from the table above, so a script finds them by the prefix ``spare_``. Every
+spare but the flop, each tie cell and each tie net is marked dont_touch, so
+that no repair, resizing or buffer removal of the flow changes them. The
+flops are left free, because the tree builder stops on a dont_touch sink.
+
+The project's spare check (``scripts/spare_check.py``) holds every database
+from the spare stage on to the bounds below. Distances are Manhattan, between
+cell centres, and a spare that a metal fix has used no longer counts.
+
+==================================================  ========
+Bound                                               um
+==================================================  ========
+Spare from the median position of its group         8
+Logic cell to the nearest free spare, each kind     36
+==================================================  ========
+
+On the global placement of release 1.0, which release 1.1 shares, the
+largest distances were 32.8 to 34.0 um, and a group's cells lay within
+2.1 um of its median. Detailed placement brought the distances to 30.4 to
+32.9 um, and the legalization after the clock tree spread a group to 4.3 um.
+Each kind reaches about as far, because every group holds every kind and the
+farthest logic cells are port buffers on the north edge, near its east end
+and beside the first posterior bank.
+
 12. Sizes by module
 ===================
 
