@@ -22,7 +22,7 @@ export THREADS
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan pdn scan gplace repair place ci-flow flow-check FORCE
+.PHONY: synth floorplan pdn scan gplace spares repair place ci-flow flow-check FORCE
 
 # ----------------------------------------------------------------------------
 # Stage results
@@ -33,22 +33,26 @@ FLOORPLAN_ODB  := $(FLOW_OUT)/floorplan/rdec_floorplan.odb
 PDN_ODB        := $(FLOW_OUT)/pdn/rdec_pdn.odb
 SCAN_ODB       := $(FLOW_OUT)/scan/rdec_scan.odb
 GPLACE_ODB     := $(FLOW_OUT)/gplace/rdec_gplace.odb
+SPARES_ODB     := $(FLOW_OUT)/spares/rdec_spares.odb
 REPAIR_ODB     := $(FLOW_OUT)/repair/rdec_repair.odb
 DPLACE_ODB     := $(FLOW_OUT)/place/rdec_placed.odb
 
-# CI places through global placement and checks that database
-PLACED_ODB     ?= $(GPLACE_ODB)
+# CI places through global placement and the spare groups, and checks that
+# database
+PLACED_ODB     ?= $(SPARES_ODB)
 
 synth:     $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_ODB)
 pdn:       $(PDN_ODB)
 scan:      $(SCAN_ODB)
 gplace:    $(GPLACE_ODB)
+spares:    $(SPARES_ODB)
 repair:    $(REPAIR_ODB)
 place:     $(DPLACE_ODB)
 
-ci-flow: $(GPLACE_ODB)
-	$(ODB_PYTHON) scripts/check_floorplan.py $(GPLACE_ODB)
+ci-flow: $(SPARES_ODB)
+	$(ODB_PYTHON) scripts/check_floorplan.py $(SPARES_ODB)
+	$(ODB_PYTHON) scripts/spare_check.py $(SPARES_ODB)
 
 # ----------------------------------------------------------------------------
 # Libraries (slow corner SS, 0.63 V, 100 C)
@@ -228,12 +232,24 @@ $(GPLACE_ODB): $(FLOW_OUT)/gplace/inputs.sha
 	  IN_ODB=$(SCAN_ODB) OUT_ODB=$(dir $@)unstitched.odb $(OPENROAD) $(FLOW_DIR)/global_place.tcl && \
 	  $(ODB_PYTHON) $(FLOW_DIR)/scan_stitch.py $(dir $@)unstitched.odb $@)
 
-$(FLOW_OUT)/repair/inputs.sha: $(GPLACE_ODB) FORCE
-	$(call stamp,$(GPLACE_ODB) $(FUNC_SDC) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/repair.tcl,"")
+# Spare groups: equal shares of the logic, each away from the macros' halos
+# and pin strips (Specification, section 11.7)
+export SPARE_GROUPS       := 60
+export SPARE_CLEARANCE_UM := 6.0
+
+$(FLOW_OUT)/spares/inputs.sha: $(GPLACE_ODB) FORCE
+	$(call stamp,$(GPLACE_ODB) $(FLOW_DIR)/spares.py $(FLOW_DIR)/spare_plan.py $(FLOW_DIR)/rdec_plan.py,"$(SPARE_GROUPS) $(SPARE_CLEARANCE_UM)")
+
+$(SPARES_ODB): $(FLOW_OUT)/spares/inputs.sha
+	@mkdir -p $(dir $@)
+	$(call run_stage,spares,$(ODB_PYTHON) $(FLOW_DIR)/spares.py $(GPLACE_ODB) $@ $(dir $@)spare_groups.txt)
+
+$(FLOW_OUT)/repair/inputs.sha: $(SPARES_ODB) FORCE
+	$(call stamp,$(SPARES_ODB) $(FUNC_SDC) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/repair.tcl,"")
 
 $(REPAIR_ODB): $(FLOW_OUT)/repair/inputs.sha
 	@mkdir -p $(dir $@)
-	$(call run_stage,repair,IN_ODB=$(GPLACE_ODB) OUT_ODB=$@ $(OPENROAD) $(FLOW_DIR)/repair.tcl)
+	$(call run_stage,repair,IN_ODB=$(SPARES_ODB) OUT_ODB=$@ $(OPENROAD) $(FLOW_DIR)/repair.tcl)
 
 $(FLOW_OUT)/place/inputs.sha: $(REPAIR_ODB) FORCE
 	$(call stamp,$(REPAIR_ODB) $(FUNC_SDC) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/detail_place.tcl,"")

@@ -12,6 +12,7 @@ import odb
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "flow"))
 import rdec_plan as plan  # noqa: E402
+import spare_plan  # noqa: E402
 
 if len(sys.argv) != 2 or not os.path.isfile(sys.argv[1]):
     print("check_floorplan: give one placed database")
@@ -222,8 +223,10 @@ for role, box in boxes.items():
 chains = int(settings["SCAN_CHAINS"])
 scan_flops = {inst.getName(): inst for inst in block.getInsts()
               if inst.getMaster().getName().startswith("SDFH")}
+# Spare flops stay off the chains by plan; the spare check holds them
 plain = [inst.getName() for inst in block.getInsts()
-         if re.match(r"DFF", inst.getMaster().getName()) and not plan.SCAN_EXCLUDE.search(inst.getName())]
+         if re.match(r"DFF", inst.getMaster().getName()) and not plan.SCAN_EXCLUDE.search(inst.getName())
+         and not inst.getName().startswith(spare_plan.PREFIX)]
 if plain:
     fail(f"{len(plain)} flops without scan, first {plain[0]}")
 
