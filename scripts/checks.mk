@@ -28,7 +28,8 @@ CHECK_CORNERS  ?= SS TT FF
 CHECK_FINAL_V  ?= $(or $(FINAL_V),$(CHECK_FLOW)/final/rdec_final.v)
 CHECK_NETLIST  ?= $(firstword $(wildcard $(CHECK_FINAL_V)) $(CHECK_FINAL))
 
-.PHONY: own-checks check-scan check-xprop check-clocks check-area check-vt check-fanout own-checks-fail
+.PHONY: own-checks check-scan check-xprop check-clocks check-area check-vt check-fanout check-spares
+.PHONY: own-checks-fail spares-fail
 .PHONY: check-timing-model timing-model-fail
 
 # Every check runs, one at a time to hold the thread budget, before the verdict
@@ -36,7 +37,7 @@ CHECK_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 own-checks:
 	$(MAKE) --no-print-directory -j1 -k -f $(CHECK_MAKEFILE) \
-	  check-scan check-xprop check-clocks check-area check-vt check-fanout check-timing-model
+	  check-scan check-xprop check-clocks check-area check-vt check-fanout check-spares check-timing-model
 
 check-scan:
 	$(PYTHON) scripts/scan_shift_sim.py $(CHECK_NETLIST) --scratch $(CHECK_OUT)/scan
@@ -67,6 +68,9 @@ check-vt:
 
 check-fanout:
 	$(PYTHON) scripts/fanout_check.py $(CHECK_FINAL) --scratch $(CHECK_OUT)/fanout
+
+check-spares:
+	$(CHECK_ODB_PYTHON) scripts/spare_check.py $(CHECK_FINAL)
 
 # ----------------------------------------------------------------------------
 # Timing model against flat timing
@@ -117,6 +121,7 @@ own-checks-fail:
 	$(call expect_fail,area-missing,$(CHECK_ODB_PYTHON) scripts/area_check.py $(ABSENT).odb)
 	$(call expect_fail,vt-missing,$(PYTHON) scripts/vt_share.py $(ABSENT).odb)
 	$(call expect_fail,fanout-missing,$(PYTHON) scripts/fanout_check.py $(ABSENT).odb)
+	@$(MAKE) --no-print-directory -f $(CHECK_MAKEFILE) spares-fail
 	@$(MAKE) --no-print-directory -f $(CHECK_MAKEFILE) timing-model-fail
 	@echo "own-checks-fail: PASS every check failed on its bad inputs"
 
@@ -135,3 +140,12 @@ timing-model-fail:
 	  { tail -20 $(BOTH_LOADED)/model.log; echo "timing-model-fail: no model written with both corners loaded"; exit 1; }
 	$(call expect_fail,timing-model-both-corners,$(TIMING_MODEL) --scratch $(BAD)/timing_model $(call timing_model_view,ff,$(BOTH_LOADED)))
 	$(call expect_fail,timing-model-missing,$(TIMING_MODEL) --scratch $(BAD)/timing_model $(call timing_model_view,ff,$(ABSENT:%/rdec_missing=%)))
+
+# Spare groups: a group deleted, an output on logic, a cell moved away
+spares-fail:
+	@mkdir -p $(BAD)
+	$(CHECK_ODB_PYTHON) scripts/spare_bad_inputs.py $(CHECK_FINAL) $(BAD) > $(BAD)/spare_generate.log 2>&1 || { cat $(BAD)/spare_generate.log; exit 1; }
+	$(call expect_fail,spares-group-deleted,$(CHECK_ODB_PYTHON) scripts/spare_check.py $(BAD)/spare_group_deleted.odb)
+	$(call expect_fail,spares-output-on-logic,$(CHECK_ODB_PYTHON) scripts/spare_check.py $(BAD)/spare_output_on_logic.odb)
+	$(call expect_fail,spares-moved,$(CHECK_ODB_PYTHON) scripts/spare_check.py $(BAD)/spare_moved.odb)
+	$(call expect_fail,spares-missing,$(CHECK_ODB_PYTHON) scripts/spare_check.py $(ABSENT).odb)
