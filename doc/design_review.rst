@@ -13,8 +13,10 @@ The design was reviewed before implementation by working concrete cases through
 it (areas and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards), and each fault was accepted only with its failing case. Findings
-DR-1 to DR-9 come from the first review, and DR-10 to DR-12 from a second
-review of the design as revised after the first. The findings are listed below
+DR-1 to DR-9 come from the first review, DR-10 to DR-12 from a second
+review of the design as revised after the first, and DR-13 to DR-19 from a
+review of the spare-cell plan of release 1.1 (Specification, section 11.7)
+against a build of its flow to global route. The findings are listed below
 with the fix now in the design and the testbench run or flow run that covers
 each. Testbench runs are named by their ``+test=`` argument, and flow runs by
 their name in the run table (RDEC runs, section 1). A finding marked pending
@@ -171,3 +173,59 @@ has no run that covers it yet.
        (Interface specification, section 7.1).
      - ``reset_edge``, and the four-state simulation in which no control
        output is unknown after reset
+   * - DR-13
+     - medium
+     - A fix that uses the flop of group 59 leaves the north-east corner
+       52.7 um from the next free flop, so the spare check failed its 36 um
+       bound on a correct change, while a fix that used a group's only XNOR2
+       passed unnoticed, because the bound was held by kind.
+     - The bound is the plan's for a released database. With a change list
+       the check reports what the fix left and does not judge it, and it
+       also reports the distance for each cell of the mix.
+     - ``check-spares`` on R6, the spare check of the rehearsal E2
+   * - DR-14
+     - low
+     - A fix that ties a logic input low through a group's tie net is
+       metal-only, and the ECO stage accepts it, but the spare check failed
+       it as a foreign load on the tie net.
+     - A pin that the change list puts on a tie net is accepted there.
+     - spare check on the global route of run S1 with a tie-off applied:
+       PASS with its change list, FAIL without
+   * - DR-15
+     - low
+     - The groups are placed 6 um from every macro, but the legalization
+       after the tree brought 18 cells to 5.1 to 5.9 um, two into the soft
+       pin strip of message memory 0, and no check held any distance to a
+       macro.
+     - The plan states the clearance at placement, and the spare check fails
+       a spare in a macro halo.
+     - ``check-spares`` on R6
+   * - DR-16
+     - low
+     - A fix that needs a flop of cfg_clk moves a spare flop's clock pin from
+       the core_clk tree to the cfg_clk tree, which the frozen clock tree of
+       the rehearsal's configuration fails.
+     - The plan says that such a fix lists the flop as an exception of its
+       frozen clock tree, with the reason.
+     - pending, no cfg_clk fix has been made
+   * - DR-17
+     - low
+     - The plan did not state what the spares cost the test coverage.
+     - The plan gives the spares' share of the signal pins (0.96%) and the
+       stuck-at faults that no pattern can detect, and says that no ATPG has
+       been run.
+     - none, no ATPG tool is run
+   * - DR-18
+     - low
+     - A 2:1 select from the AOI22 needs both inverters of a group, not one:
+       one for the inverted select and one to restore the output.
+     - The mix table says so.
+     - none, text only
+   * - DR-19
+     - low
+     - The plan named the banks' M5 straps as crowding the channels, which
+       they do not (they cover the banks and halos only), named the wrong
+       farthest logic cells, and gave the scan flops as the reason for the
+       spare flop's missing reset.
+     - The three sentences are corrected.
+     - none, text only

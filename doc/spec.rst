@@ -1142,7 +1142,7 @@ and2       AND2x2        1      two-input    gate an enable or a valid
 xnor2      XNOR2x1       1      two-input    add a bit to an equality compare
 ao21       AO21x1        1      complex      add a term to a set or hold condition
 oa21       OA21x2        1      complex      add a term to a qualified enable
-aoi22      AOI22x1       1      complex      a 2:1 select, with an inverter
+aoi22      AOI22x1       1      complex      a 2:1 select, with both inverters
 oa211      OA211x2       1      complex      an enable with two qualifiers, as in the
                                              netlist's compare logic
 dff        DFFHQNx1      1      flop         hold or delay one state bit
@@ -1160,26 +1160,39 @@ along the longer side of their box, into 60 shares of 1,020 or 1,021 cells
 each. Each group sits at the mean position of its share. The groups therefore
 form a regular pattern by cell count, and they lie closer together where the
 logic is dense, in the lane and check-unit logic under the posterior banks,
-the LLR window and the row generator. No group lies within 6 um of a macro,
-which keeps them out of the 2 um halos and the 4 um pin strips of section
-11.2. There the hold buffers of the 1,026 driven macro inputs, the clock
-buffers of the macro clock pins and the banks' own M5 straps at 2.7 um already
-crowd the channels beside the posterior banks and the message hub.
-A share whose mean falls there, or on a macro, takes the nearest free place
-outside that clearance. The detailed placement then legalizes the groups with
-the logic.
+the LLR window and the row generator. Every group is placed at least 6 um
+from every macro, which keeps it out of the 2 um halos and the 4 um pin
+strips of section 11.2. The strips hold the hold buffers of the 1,026 driven
+macro inputs and the clock buffers of the macro clock pins, and the banks' own
+M5 straps at 2.7 um cover the banks and their halos. A share whose mean falls
+there, or on a macro, takes the nearest free place outside that clearance.
+The channels between the macros carry only the core's M5 and M6 straps at
+5.4 um and the tree's own branches, as the rest of the core does, so groups
+stand in them where their logic is. The detailed placement then legalizes
+the groups with the logic, which brings a few cells up to 0.9 um closer to a
+macro. No spare may lie in a halo, and the spare check holds that.
 
 Every input of a spare is tied low through the group's tie cell, on the net
 ``spare_gNN_tie_lo``, and every output is left open. The spare flop's clock is
 on the core_clk tree, which the tree builder balances with the other sinks, so
-a fix that uses it adds no clock sink and leaves the tree as built. It has no
-reset, as no ASAP7 scan flop has one, and a fix builds a synchronous reset
-with a spare gate in front of its D pin. The spare flops are on no scan chain
-and have no scan input. A fix that uses one puts a flop into the logic that
-scan can neither load nor observe, so the faults of its cone drop from the
-test coverage. The spares' own faults cannot be detected in any case, since
-their inputs are tied and their outputs unused. A flop of cfg_clk needs a
-clock rewire of the cfg_clk tree, because every spare flop is on core_clk.
+a fix that uses it adds no clock sink and leaves the tree as built. Like
+every flop of the block but the reset synchronizers, it has no reset pin
+(section 10), and a fix builds a synchronous reset with a spare gate in front
+of its D pin. A flop of cfg_clk needs its clock pin moved to the cfg_clk
+tree, which changes the sinks of both trees, so the sign-off configuration of
+such a fix lists that flop as an exception of its frozen clock tree, with the
+reason.
+
+The spare flops are on no scan chain and have no scan input, because a chain
+through them would have to be stitched again when a fix uses one. A fix that
+uses one puts a flop into the logic that scan can neither load nor observe,
+so the faults of its cone drop from the test coverage. The spares' own faults
+cannot be detected in any case, since their inputs are tied and their outputs
+unused. Their 2,400 signal pins are 0.96% of the block's 251,080, counted on
+the global route of run R6, which gives about 4,800 stuck-at faults that no
+pattern detects. An ATPG tool classes them as tied faults, which leave the
+test coverage as it is and lower the fault coverage by about 1%. No ATPG has
+been run on the block.
 
 The cells are named ``spare_gNN_NAME``, with NN the group (00 to 59) and NAME
 from the table above, so a script finds them by the prefix ``spare_``. Every
@@ -1189,7 +1202,10 @@ flops are left free, because the tree builder stops on a dont_touch sink.
 
 The project's spare check (``scripts/spare_check.py``) holds every database
 from the spare stage on to the bounds below. Distances are Manhattan, between
-cell centres, and a spare that a metal fix has used no longer counts.
+cell centres. A spare that a metal fix has used no longer counts, and after
+such a fix the distances tell what it left and are not judged. A group whose
+flop is used leaves the logic around it up to 52.7 um from the next free
+flop, in the sparse north-east corner.
 
 ==================================================  ========
 Bound                                               um

@@ -163,6 +163,14 @@ while todo:
         if iterm.isInputSignal() and BUFFER.match(iterm.getInst().getMaster().getName()):
             todo += [out.getNet() for out in iterm.getInst().getITerms() if out.isOutputSignal()]
 
+# Macro halos, which no spare may enter
+halo = round(float(plan.settings()["MACRO_HALO_UM"]) * dbu)
+halos = []
+for inst in block.getInsts():
+    if inst.getMaster().isBlock():
+        box = inst.getBBox()
+        halos.append((inst.getName(), box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo))
+
 # ----------------------------------------------------------------------------
 # Groups: mix, places, ties, pins
 # ----------------------------------------------------------------------------
@@ -183,6 +191,10 @@ for index in sorted(groups):
             faults.append(f"{name} is {inst.getMaster().getName()}, planned {cell}")
         if not inst.isPlaced():
             faults.append(f"{name} is not placed")
+        box = inst.getBBox()
+        for macro, x0, y0, x1, y1 in halos:
+            if box.xMin() < x1 and x0 < box.xMax() and box.yMin() < y1 and y0 < box.yMax():
+                faults.append(f"{name} lies in the halo of {macro}")
         if kind != "flop" and not inst.isDoNotTouch():
             faults.append(f"{name} has no dont_touch")
 
@@ -213,6 +225,8 @@ for index in sorted(groups):
             pin = f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"
             if iterm.isOutputSignal():
                 drivers.append(pin)
+            elif listed.get((iterm.getInst().getName(), iterm.getMTerm().getName())) == tie_name:
+                continue
             elif not iterm.isInputSignal() or iterm.getInst().getName() not in members:
                 faults.append(f"{tie_name} loads {pin}, outside its group's spares")
         if drivers != [f"{spare.instance_name(index, 'tie')}/L"]:
@@ -247,32 +261,46 @@ for index in sorted(groups):
 # ----------------------------------------------------------------------------
 
 free = {kind: [] for kind in spare.KINDS}
+free_by_cell = {role: [] for role in kind_of if kind_of[role] in spare.KINDS}
 for cells in groups.values():
     for role, inst in cells.items():
         kind = kind_of[role]
         if kind in free and inst.getName() not in used and inst.isPlaced():
             free[kind].append(centre(inst))
+            free_by_cell[role].append(centre(inst))
 
 logic = numpy.array(logic_points, dtype=numpy.int64).reshape(-1, 2)
 if not len(logic):
     faults.append("no logic cells")
-reach = {}
-for kind in spare.KINDS:
-    targets = numpy.array(free[kind], dtype=numpy.int64).reshape(-1, 2)
-    if not len(targets) or not len(logic):
-        faults.append(f"no free {kind} spare to measure")
-        continue
+
+
+def farthest(points):
+    """Largest distance from a logic cell to the nearest of points, and that cell."""
+    targets = numpy.array(points, dtype=numpy.int64).reshape(-1, 2)
     nearest = numpy.empty(len(logic), dtype=numpy.int64)
     for start in range(0, len(logic), CHUNK):
         part = logic[start:start + CHUNK]
         nearest[start:start + CHUNK] = (numpy.abs(part[:, None, 0] - targets[None, :, 0])
                                         + numpy.abs(part[:, None, 1] - targets[None, :, 1])).min(axis=1)
     worst = int(nearest.argmax())
-    reach[kind] = (nearest[worst] / dbu, logic_names[worst])
-    bound = MAX_DISTANCE_UM
-    if reach[kind][0] > bound:
-        faults.append(f"logic cell {logic_names[worst]} lies {reach[kind][0]:.1f} um from the nearest "
-                      f"free {kind} spare, over {bound:g} um")
+    return nearest[worst] / dbu, logic_names[worst]
+
+
+reach = {}
+for kind in spare.KINDS:
+    if not free[kind] or not len(logic):
+        faults.append(f"no free {kind} spare to measure")
+        continue
+    reach[kind] = farthest(free[kind])
+
+    # The bound is the plan's for a released database. After a metal fix the
+    # figure tells what the fix left and is not judged.
+    if reach[kind][0] > MAX_DISTANCE_UM and not args.used:
+        faults.append(f"logic cell {reach[kind][1]} lies {reach[kind][0]:.1f} um from the nearest "
+                      f"free {kind} spare, over {MAX_DISTANCE_UM:g} um")
+
+# A kind holds several functions, so each cell of the mix is shown on its own
+reach_by_cell = {role: farthest(points) for role, points in free_by_cell.items() if points and len(logic)}
 
 # ----------------------------------------------------------------------------
 # Report
@@ -299,6 +327,8 @@ for kind in spare.KINDS:
     distance, far = reach.get(kind, (float("nan"), "-"))
     print(f"  {kind:<10}{total:7d}{len(free[kind]):7d}{total - len(free[kind]):7d}"
           f"{distance:10.2f}{MAX_DISTANCE_UM:10g}  {far}")
+print("  by cell   " + ", ".join(f"{role} {distance:.1f}" for role, (distance, _) in reach_by_cell.items())
+      + " um")
 print(f"  group radius {radius:.2f} um, bound {GROUP_RADIUS_UM:g} um, "
       f"{len(logic)} logic cells, {len(used)} instances in change lists")
 
@@ -316,5 +346,6 @@ spares_free = sum(len(points) for points in free.values())
 spares_used = sum(1 for cells in groups.values() for inst in cells.values() if inst.getName() in used)
 print(f"spare_check: PASS {len(groups)} groups, {spares_free} spares free and {spares_used} used, "
       f"radius {radius:.2f} of {GROUP_RADIUS_UM:g} um, reach "
-      + ", ".join(f"{kind} {reach[kind][0]:.1f} of {MAX_DISTANCE_UM:g} um" for kind in spare.KINDS))
+      + ", ".join(f"{kind} {reach[kind][0]:.1f} of {MAX_DISTANCE_UM:g} um" for kind in spare.KINDS)
+      + (" (after the change lists, not judged)" if args.used else ""))
 sys.stdout.flush()
