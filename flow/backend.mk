@@ -11,7 +11,7 @@ KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 export BE_THREADS
 
-.PHONY: cts grt route eco fill final views picture
+.PHONY: cts grt route eco fill final views picture spare-picture
 
 # ----------------------------------------------------------------------------
 # Stage results
@@ -229,6 +229,53 @@ endef
 $(foreach corner,ss ff,$(eval $(call view_lib_rule,$(corner))))
 
 # ----------------------------------------------------------------------------
+# 12. Metal-only ECO on the spare cells
+# ----------------------------------------------------------------------------
+
+# A change list joins spares to signal nets on the final database of a
+# release. Only wires change: the cells, fill and clock tree stay as built,
+# and no fill or tree stage runs again. The result is a scratch design with a
+# sign-off configuration of its own, never a release.
+ECO_CHANGES  ?= eco/rehearsal.txt
+SPARE_ECO_DIR := $(BUILD)/eco_rehearsal
+SPARE_ECO_ROUTED := $(SPARE_ECO_DIR)/rdec_spare_eco.odb
+SPARE_ECO_ODB := $(SPARE_ECO_DIR)/rdec_eco.odb
+SPARE_ECO_DEF := $(SPARE_ECO_DIR)/rdec_eco.def
+SPARE_ECO_V   := $(SPARE_ECO_DIR)/rdec_eco.v
+SPARE_ECO_GDS := $(SPARE_ECO_DIR)/rdec_eco.gds
+
+.PHONY: spare-eco spare-eco-signoff
+
+spare-eco: $(SPARE_ECO_ODB) $(SPARE_ECO_GDS)
+
+$(SPARE_ECO_DIR)/inputs.sha: $(FINAL_ODB) FORCE
+	$(call stamp,$(FINAL_ODB) $(ECO_CHANGES) $(BE_COMMON) $(FLOW_DIR)/eco_spares.tcl,"$(GRT_ADJUSTMENTS) $(DRT_END_ITER)")
+
+$(SPARE_ECO_ROUTED): $(SPARE_ECO_DIR)/inputs.sha
+	@mkdir -p $(dir $@)
+	$(call run_stage,spare_eco,\
+	  CORNERS="ss ff" IN_ODB=$(FINAL_ODB) ECO_CHANGES=$(ECO_CHANGES) OUT_ODB=$@ REPORT_DIR=$(dir $@) \
+	    $(BE_OPENROAD) $(FLOW_DIR)/eco_spares.tcl)
+
+$(SPARE_ECO_ODB) $(SPARE_ECO_DEF) $(SPARE_ECO_V) &: $(SPARE_ECO_ROUTED) $(BE_COMMON) $(FLOW_DIR)/final.tcl
+	$(call run_stage,spare_eco_final,\
+	  CORNERS="ss ff" IN_ODB=$(SPARE_ECO_ROUTED) OUT_ODB=$(SPARE_ECO_ODB) OUT_DEF=$(SPARE_ECO_DEF) \
+	  OUT_NETLIST=$(SPARE_ECO_V) REPORT_DIR=$(SPARE_ECO_DIR)/final/ \
+	    $(BE_OPENROAD) $(FLOW_DIR)/final.tcl)
+
+$(SPARE_ECO_GDS): $(SPARE_ECO_DEF) $(FLOW_DIR)/gds.py
+	$(call run_stage,spare_eco_gds,\
+	  $(KLAYOUT_PYTHON) $(FLOW_DIR)/gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --def $(SPARE_ECO_DEF) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	    --gds $(GDS_LIBS) --top rdec --allow-empty 'fake.*' --out $@)
+
+# Sign-off of the changed design against its start, and the spare check with
+# the used spares off the free list
+spare-eco-signoff: spare-eco
+	signoff run signoff/rdec_eco_rehearsal.toml -j 8 $(SIGNOFF_ARGS)
+	$(ODB_PYTHON) scripts/spare_check.py $(SPARE_ECO_ODB) --used $(ECO_CHANGES)
+
+# ----------------------------------------------------------------------------
 # Hand-off folder
 # ----------------------------------------------------------------------------
 
@@ -251,3 +298,11 @@ picture: $(ROUTED_PNG)
 
 $(ROUTED_PNG): $(FINAL_ODB) $(FLOW_DIR)/picture.tcl
 	IN_ODB=$(FINAL_ODB) OUT_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 2 -exit $(FLOW_DIR)/picture.tcl
+
+# Picture of the final database with the spare groups marked
+SPARES_PNG := $(FLOW_OUT)/final/rdec_spares.png
+
+spare-picture: $(SPARES_PNG)
+
+$(SPARES_PNG): $(FINAL_ODB) $(FLOW_DIR)/spare_picture.py $(FLOW_DIR)/spare_plan.py
+	$(ODB_PYTHON) $(FLOW_DIR)/spare_picture.py $(FINAL_ODB) $@
