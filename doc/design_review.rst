@@ -211,7 +211,7 @@ has no run that covers it yet.
    * - DR-17
      - low
      - The plan did not state what the spares cost the test coverage.
-     - The plan gives the spares' share of the signal pins (0.96%) and the
+     - The plan gives the spares' share of the signal pins (0.93%) and the
        stuck-at faults that no pattern can detect, and says that no ATPG has
        been run.
      - none, no ATPG tool is run

@@ -1188,8 +1188,8 @@ through them would have to be stitched again when a fix uses one. A fix that
 uses one puts a flop into the logic that scan can neither load nor observe,
 so the faults of its cone drop from the test coverage. The spares' own faults
 cannot be detected in any case, since their inputs are tied and their outputs
-unused. Their 2,400 signal pins are 0.96% of the block's 251,080, counted on
-the global route of run R6, which gives about 4,800 stuck-at faults that no
+unused. Their 2,340 signal pins are 0.93% of the block's 251,002, counted on
+the final database of run R6, which gives about 4,700 stuck-at faults that no
 pattern detects. An ATPG tool classes them as tied faults, which leave the
 test coverage as it is and lower the fault coverage by about 1%. No ATPG has
 been run on the block.
@@ -1203,9 +1203,9 @@ flops are left free, because the tree builder stops on a dont_touch sink.
 The project's spare check (``scripts/spare_check.py``) holds every database
 from the spare stage on to the bounds below. Distances are Manhattan, between
 cell centres. A spare that a metal fix has used no longer counts, and after
-such a fix the distances tell what it left and are not judged. A group whose
-flop is used leaves the logic around it up to 52.7 um from the next free
-flop, in the sparse north-east corner.
+such a fix the distances tell what it left and are not judged. A fix that
+uses the flop of group 59 leaves the north-east corner 52.7 um from the next
+free flop (run R6).
 
 ==================================================  ========
 Bound                                               um
@@ -1214,13 +1214,15 @@ Spare from the median position of its group         8
 Logic cell to the nearest free spare, each kind     36
 ==================================================  ========
 
-On the global placement of release 1.0, which release 1.1 shares, the
-largest distances were 32.8 to 34.0 um, and a group's cells lay within
-2.1 um of its median. Detailed placement brought the distances to 30.4 to
-32.9 um, and the legalization after the clock tree spread a group to 4.3 um.
-Each kind reaches about as far, because every group holds every kind and the
-farthest logic cells are port buffers on the north edge, near its east end
-and beside the first posterior bank.
+At the spare stage of run R6, on global placement, the largest distances
+were 32.8 to 34.0 um, and a group's cells lay within 2.1 um of its median.
+Detailed placement brought the distances to 30.4 to 32.9 um, and the
+legalization after the clock tree spread a group to 4.3 um. The final
+database of run R6 gives the same figures. Each kind reaches about as far,
+because every group holds every kind. The farthest logic cell is the port
+buffer of scan_out[14] in the north-east corner of the core, and the
+farthest at the spare stage are flops that global placement left over the
+message memories.
 
 12. Sizes by module
 ===================
