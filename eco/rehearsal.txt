@@ -27,3 +27,8 @@ connect  spare_g44_inv0/Y    eco_east_inverted
 connect  spare_g44_inv1/A    eco_east_inverted
 connect  spare_g44_inv1/Y    eco_east_restored
 connect  _102171_/A          eco_east_restored
+
+# The router found no access point on the scan enable pin of
+# u_llr_window.group2_fine_q[13] (DRT-1231) once the drivers above were
+# touched, so the scan enable leaf net there is rerouted with the change
+reroute  net5114

@@ -17,15 +17,24 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
 # Change list
 # ----------------------------------------------------------------------------
 
-# One command a line: connect INSTANCE/PIN NET. Names are OpenDB's, escapes
-# included, and a net that does not exist yet is created.
+# One command a line: connect INSTANCE/PIN NET, or reroute NET. Names are
+# OpenDB's, escapes included, and a net that does not exist yet is created.
 set changes {}
+set reroutes {}
 set file [open $::env(ECO_CHANGES)]
 set number 0
 while {[gets $file line] >= 0} {
     incr number
     set line [string trim [regsub {#.*$} $line ""]]
     if {$line eq ""} continue
+    if {[regexp {^reroute\s+(\S+)$} $line -> net_name]} {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+            error "$::env(ECO_CHANGES):$number: no net $net_name"
+        }
+        lappend reroutes $net
+        continue
+    }
     if {![regexp {^connect\s+(\S+)/([^/\s]+)\s+(\S+)$} $line -> inst_name pin_name net_name]} {
         error "$::env(ECO_CHANGES):$number: cannot read '$line'"
     }
@@ -132,6 +141,9 @@ dict for {name cell} $before {
     }
 }
 
+foreach net $reroutes {
+    dict set touched [$net getName] $net
+}
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -147,39 +159,28 @@ global_route -end_incremental -congestion_report_file $reports/congestion_eco.rp
 # ----------------------------------------------------------------------------
 
 # The router can stop with DRT-1231 on a pin of a net that the change did not
-# touch, whose access point the existing wires now block. That net's wires are
-# removed too, and the route is run again.
-set rounds 0
-while 1 {
-    utl::teeStringBegin
-    set failed [catch {
-        detailed_route \
-            -output_drc $reports/eco_drc.rpt \
-            -droute_end_iter $::env(DRT_END_ITER) \
-            -verbose 1
-    } message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    set blocked [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-    if {[llength $blocked] == 0 || [incr rounds] > 3} {
-        error "eco: detailed route failed: $message"
-    }
-    global_route -start_incremental
-    foreach {- pin_name} $blocked {
+# touch, whose access point the existing wires now block. A failed route has
+# already taken every wire off the database, so it is not run again here:
+# the stage stops and names the nets, which the change list then reroutes.
+utl::teeStringBegin
+set failed [catch {
+    detailed_route \
+        -output_drc $reports/eco_drc.rpt \
+        -droute_end_iter $::env(DRT_END_ITER) \
+        -verbose 1
+} message]
+set log [utl::teeStringEnd]
+if {$failed} {
+    foreach {- pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
         regexp {^(.+)/([^/]+)$} $pin_name -> inst_name term_name
         set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        dict set touched [$net getName] $net
-        puts "eco: $pin_name had no access point, net [$net getName] rerouted as well"
+        puts "eco: $pin_name has no access point; add 'reroute [$net getName]' to the change list"
     }
-    global_route -end_incremental -congestion_report_file $reports/congestion_eco_$rounds.rpt
+    error "eco: detailed route failed: $message"
 }
 set out [open $reports/eco_nets.txt w]
 puts $out [join [lsort [dict keys $touched]] \n]
 close $out
-puts "eco: [dict size $touched] nets rerouted in all"
 if {[check_antennas -report_file $reports/antennas.txt]} {
     error "eco: antenna violations after the route, see $reports/antennas.txt"
 }

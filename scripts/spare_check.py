@@ -106,6 +106,10 @@ for name in args.used:
             if not words:
                 continue
             where = f"{name} line {number}"
+            if len(words) == 2 and words[0] == "reroute":
+                if block.findNet(words[1]) is None:
+                    fail(f"{where}: no net {words[1]}")
+                continue
             if len(words) != 3 or words[0] != "connect" or "/" not in words[1]:
                 fail(f"{where}: unparsed line '{line.strip()}'")
             inst_name, pin = words[1].rsplit("/", 1)
