@@ -258,6 +258,7 @@ $(SPARE_ECO_ROUTED): $(SPARE_ECO_DIR)/inputs.sha
 	    $(BE_OPENROAD) $(FLOW_DIR)/eco_spares.tcl)
 
 $(SPARE_ECO_ODB) $(SPARE_ECO_DEF) $(SPARE_ECO_V) &: $(SPARE_ECO_ROUTED) $(BE_COMMON) $(FLOW_DIR)/final.tcl
+	@mkdir -p $(SPARE_ECO_DIR)/final
 	$(call run_stage,spare_eco_final,\
 	  CORNERS="ss ff" IN_ODB=$(SPARE_ECO_ROUTED) OUT_ODB=$(SPARE_ECO_ODB) OUT_DEF=$(SPARE_ECO_DEF) \
 	  OUT_NETLIST=$(SPARE_ECO_V) REPORT_DIR=$(SPARE_ECO_DIR)/final/ \
