@@ -29,7 +29,7 @@ CHECK_FINAL_V  ?= $(or $(FINAL_V),$(CHECK_FLOW)/final/rdec_final.v)
 CHECK_NETLIST  ?= $(firstword $(wildcard $(CHECK_FINAL_V)) $(CHECK_FINAL))
 
 .PHONY: own-checks check-scan check-xprop check-clocks check-area check-vt check-fanout check-spares
-.PHONY: own-checks-fail spares-fail
+.PHONY: own-checks-fail spares-fail fanout-fail
 .PHONY: check-timing-model timing-model-fail
 
 # Every check runs, one at a time to hold the thread budget, before the verdict
@@ -149,3 +149,10 @@ spares-fail:
 	$(call expect_fail,spares-output-on-logic,$(CHECK_ODB_PYTHON) scripts/spare_check.py $(BAD)/spare_output_on_logic.odb)
 	$(call expect_fail,spares-moved,$(CHECK_ODB_PYTHON) scripts/spare_check.py $(BAD)/spare_moved.odb)
 	$(call expect_fail,spares-missing,$(CHECK_ODB_PYTHON) scripts/spare_check.py $(ABSENT).odb)
+
+# The fan-out check on its wide input alone. It needs no build, so the
+# sign-off's planted fault can run it in a copy that holds no built files.
+fanout-fail:
+	@mkdir -p $(BAD)
+	$(CHECK_ODB_PYTHON) scripts/bad_inputs.py $(BAD) > $(BAD)/generate.log 2>&1 || { cat $(BAD)/generate.log; exit 1; }
+	$(call expect_fail,fanout-wide,$(PYTHON) scripts/fanout_check.py $(BAD)/wide_fanout.v --scratch $(BAD)/fanout)

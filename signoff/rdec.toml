@@ -63,5 +63,5 @@ says    = "FAIL rtl/rdec_code_pkg.sv differs from its generator"
 
 [[fault]]
 patch   = "tests/faults/fanout_buffers.patch"
-command = "make own-checks-fail"
+command = "make fanout-fail"
 says    = "fanout-wide: passed a bad input"
