@@ -8,7 +8,8 @@ Integration Notes
 
 RDEC is placed in the chip as one hard macro of 231.66 x 154.44 um on ASAP7,
 with one supply, two clocks and 343 signal pins. Every figure below comes from
-run R5, the release run (RDEC runs, section 1), unless another run is named.
+run R6, the release run of 1.1 (RDEC runs, section 1), unless another run is
+named.
 
 1. Clocks
 =========
@@ -44,16 +45,23 @@ figures at SS and FF.
 Clock       SS, ps              TT, ps              FF, ps
             insertion / skew    insertion / skew    insertion / skew
 ==========  ==================  ==================  ==================
-core_clk    284.8 / 38.2        225.0 / 32.9        192.2 / 32.8
-cfg_clk     293.8 / 13.2        217.5 / 11.7        176.8 / 13.4
+core_clk    289.8 / 58.2        224.6 / 46.7        191.9 / 44.1
+cfg_clk     291.8 / 11.4        217.4 / 11.5        176.7 / 13.2
 ==========  ==================  ==================  ==================
+
+The core_clk skew over the registers alone is 43.2 ps at SS. The two clock
+pins of posterior bank 0 arrive earliest, 15 ps ahead of the earliest flop,
+because their buffer hangs one tree level higher than in release 1.0 (run R6
+record). The skew stays within the limit, and the sign-off clocks check
+passes.
 
 1.3 Mean arrival
 ----------------
 
 The port budgets of section 3 count from the mean clock arrival at the
-block's registers. The mean is taken over the clock pins of all 13,592
-registers, with the macros and the clock gates left out, and each arrival lies
+block's registers. The mean is taken over the clock pins of all 13,652
+registers, the 60 spare flops among them, with the macros and the clock gates
+left out, and each arrival lies
 midway between its early and its late figure. The sign-off timing measures the
 mean in this way, and the final database's clock report gives the same values
 at SS and FF. The means are listed below.
@@ -61,8 +69,8 @@ at SS and FF. The means are listed below.
 ==========  ========  ========  ========
 Clock       SS, ps    TT, ps    FF, ps
 ==========  ========  ========  ========
-core_clk    262.9     202.7     168.8
-cfg_clk     285.6     211.7     169.9
+core_clk    263.0     202.7     168.7
+cfg_clk     285.2     211.4     169.5
 ==========  ========  ========  ========
 
 The delivered constraints of section 7 carry these values as numbers.
@@ -215,8 +223,8 @@ The measured spread is listed below.
 ==========  ===============  ===========  ===========  ===========  ========
 Clock       Port registers   SS, ps       TT, ps       FF, ps       Limit
 ==========  ===============  ===========  ===========  ===========  ========
-core_clk    260              17.3         13.5         11.2         50 ps
-cfg_clk     70               4.3          5.6          6.8          100 ps
+core_clk    260              14.2         11.4         10.0         50 ps
+cfg_clk     70               4.1          5.7          6.9          100 ps
 ==========  ===============  ===========  ===========  ===========  ========
 
 A neighbour therefore balances the flops that face these ports to the same
@@ -316,12 +324,12 @@ frames at rate 0.35 back to back, 20 iterations, early stop off), at TT
 ====================================  ========  ==========
 Part                                  mW        Basis
 ====================================  ========  ==========
-Standard cells, clock network         8.2       measured
+Standard cells, clock network         8.4       measured
 Standard cells, registers             23.2      measured
-Standard cells, combinational         14.1      measured
+Standard cells, combinational         14.0      measured
 Macros, from their typical view       36.5      estimate
 Macros, stated figures                36.0      estimate
-Total                                 117.9
+Total                                 118.0
 ====================================  ========  ==========
 
 The stated figures are 8 mW for each 256x256 macro, 5 mW for the 256x128 and
@@ -360,12 +368,12 @@ listed below.
 Layer    Signal, um   Supply
 =======  ===========  ======================================
 M1       0            standard cell rails
-M2       113,191.7    standard cell rails
-M3       165,436.6
-M4       107,154.2    macro supply stripes
-M5       32,049.6     straps at 5.4 um, 2.7 um over the banks
-M6       56,620.7     straps at 5.4 um
-M7       755.8        supply pins (section 5.1)
+M2       113,930.6    standard cell rails
+M3       166,265.0
+M4       107,885.9    macro supply stripes
+M5       30,608.9     straps at 5.4 um, 2.7 um over the banks
+M6       55,504.5     straps at 5.4 um
+M7       323.5        supply pins (section 5.1)
 M8, M9   0
 =======  ===========  ======================================
 
@@ -486,28 +494,28 @@ corner unchanged, derates, driving cells and loads included. The check compares
 the worst setup and hold slack of every port, and the earliest and latest
 clock arrival at the registers with the model's pin arrival plus its clock
 tree path, and fails on any difference over 5 ps. The resets are printed but
-not compared (section 7.1). On the views of run R5 it passed; the worst port
+not compared (section 7.1). On the views of run R6 it passed; the worst port
 of each group, model less flat, is listed below in ps.
 
 =================  =========  =========  =========  =========
 Port group         SS setup   SS hold    FF setup   FF hold
 =================  =========  =========  =========  =========
-s_llr inputs       +2.22      +0.41      +1.04      +0.13
-m_dec_tready       +2.21      +0.34      +1.02      +0.05
+s_llr inputs       +2.22      +0.41      +1.04      +0.11
+m_dec_tready       +2.21      +0.30      +1.03      +0.05
 s_cfg inputs       +0.46      +0.50      +0.20      +0.21
-scan_in[14:0]      +2.21      +0.34      +1.03      +0.06
+scan_in[14:0]      +2.22      +0.34      +1.02      +0.06
 scan_in[15]        +0.45      +0.44      +0.18      +0.19
-s_llr_tready       +0.07      +2.03      +0.06      +0.85
+s_llr_tready       +0.08      +2.02      +0.07      +0.84
 m_dec outputs      +0.37      +1.88      +0.36      +0.67
-s_cfg outputs      +0.69      +0.09      +0.68      -0.38
-scan_out[14:0]     +0.44      +1.85      +0.39      +0.65
+s_cfg outputs      +0.58      +0.09      +0.56      -0.28
+scan_out[14:0]     +0.47      +1.84      +0.43      +0.64
 scan_out[15]       +0.51      +0.07      +0.50      -0.22
 =================  =========  =========  =========  =========
 
 The model's clock insertion is within 2.4 ps of the flat arrivals on both
-clocks at both corners (core_clk latest 295.4 ps at SS and 198.8 ps at FF,
+clocks at both corners (core_clk latest 298.6 ps at SS and 198.5 ps at FF,
 with the port's driving cell). A model for FF written with the slow corner
-loaded as well failed the check by up to 278 ps, and a missing Liberty file
+loaded as well failed the check by up to 278.7 ps, and a missing Liberty file
 failed it too (``make own-checks-fail``).
 
 A model written with the port driving cell kept, the fault that the model
@@ -520,12 +528,13 @@ driving cell for that reason.
 ------------------------
 
 The views are rebuilt from the repository with ``make handoff``, which builds
-every stage it needs. From an empty build folder its stages took 2 h 27 min to the
-GDS and 15 min more for the views in run R5, at 8 threads, most of it in
-detailed routing and the hold ECO's incremental route. The record of run R5,
-section Flow, gives the time of each stage. The stages are make targets of
-their own and are listed below in order. Run R5 ran every one of them from an
-empty build folder. The GDS and SPEF files differ in their time stamps from
+every stage it needs. From an empty build folder its stages took 1 h 40 min to the
+GDS and about 15 min more for the views in run R6, at 8 threads, most of it in
+detailed routing. Its hold ECO needed no incremental route; in run R5, whose
+ECO did, the same stages took 2 h 27 min. The record of run R6, section Flow,
+gives the time of each stage. The stages are make targets of their own and
+are listed below in order. Run R6 ran every one of them from an empty build
+folder. The GDS and SPEF files differ in their time stamps from
 one build to the next; the LEF and Liberty files are compared with the
 committed copies by the sign-off's rebuilt check.
 
@@ -533,7 +542,8 @@ committed copies by the sign-off's rebuilt check.
 Target         Stages
 =============  ============================================================
 ``place``      synthesis, floorplan, power grid, scan flop swap, global
-               placement and chain stitching, repair, detailed placement
+               placement and chain stitching, spare groups, repair,
+               detailed placement
 ``cts``        clock trees, cfg_clk padding, setup and hold repair
 ``grt``        global route, antenna check, repair on route estimates
 ``route``      detailed route
@@ -561,3 +571,132 @@ output to the scan input of the next flop, so the data inverts at every flop.
 All 16 chains are of odd length and deliver the shifted data inverted at
 scan_out. Patterns must be generated from the routed netlist, which carries
 this polarity (Specification, section 11.6).
+
+9. ECO capacity
+===============
+
+9.1 Spare cells
+---------------
+
+The block carries 60 groups of spare cells in its base layers, so that a small
+functional fix after the chip's base masks are made needs new metal masks
+only (Specification, section 11.7). Every group holds the cells below, all
+RVT, with every input tied low through the group's own tie cell and every
+output open.
+
+=========================  ============  =====  ====================================
+Instance                   Cell          Count  Connection
+=========================  ============  =====  ====================================
+spare_gNN_inv0, _inv1      INVx2         2      A tied low
+spare_gNN_buf              BUFx2         1      A tied low
+spare_gNN_nand2, _nor2,    NAND2x1,      4      every input tied low
+_and2, _xnor2              NOR2x1,
+                           AND2x2,
+                           XNOR2x1
+spare_gNN_ao21, _oa21,     AO21x1,       4      every input tied low
+_aoi22, _oa211             OA21x2,
+                           AOI22x1,
+                           OA211x2
+spare_gNN_dff              DFFHQNx1      1      D tied low, CLK on the core_clk tree,
+                                                no scan, no reset
+spare_gNN_tie              TIELOx1       1      drives net spare_gNN_tie_lo
+=========================  ============  =====  ====================================
+
+The groups of run R6 are listed below by the median position of their cells
+in the final database, as the spare check reports it. Every group holds the
+full mix, and the check passed on that database with every spare free: no
+spare lies more than 4.3 um from its group's median, and no logic cell lies
+more than 32.9 um from the nearest spare of each kind (the bound is 36 um).
+
+=====  ======  ======  =====  ======  ======  =====  ======  ======
+Group  x, um   y, um   Group  x, um   y, um   Group  x, um   y, um
+=====  ======  ======  =====  ======  ======  =====  ======  ======
+0        38.2    12.0  20       38.9   126.0  40      217.1    46.6
+1        31.8    35.5  21       39.5   142.7  41      193.3    63.0
+2        44.9    35.8  22       57.4   106.8  42      192.9    81.9
+3        31.1    69.2  23       74.3   106.5  43      210.9    62.8
+4        22.7    92.8  24       62.3   120.8  44      216.5    83.3
+5        43.6    63.3  25       59.8   136.2  45      124.9   102.2
+6        43.7    86.8  26       91.4   106.2  46      140.2   102.5
+7        95.9    22.8  27      108.8   106.5  47      154.7   102.2
+8        98.6    50.6  28       93.1   130.0  48      126.8   120.8
+9       112.0    20.9  29      100.3   128.7  49      125.8   141.3
+10      111.8    49.5  30      120.7    25.2  50      152.5   117.9
+11       66.1    92.8  31      171.6    29.3  51      155.7   141.1
+12       94.9    83.6  32      180.3    28.5  52      168.8   103.0
+13      108.9    70.9  33      120.7    69.0  53      183.4   103.0
+14      108.5    88.7  34      153.1    92.5  54      177.8   117.9
+15       11.4   108.1  35      177.1    58.5  55      185.2   139.5
+16       26.1   108.1  36      177.1    80.6  56      199.8   101.1
+17       41.1   108.4  37      189.7    23.9  57      219.1   100.8
+18       16.0   124.1  38      202.1    26.6  58      207.0   115.2
+19       16.3   137.0  39      195.3    46.3  59      216.1   131.3
+=====  ======  ======  =====  ======  ======  =====  ======  ======
+
+.. image:: ../runs/r6_spares.png
+
+The picture shows the final database of run R6, with the logic in grey, the
+macros in blue, the spare cells in red and each group framed 3 um out in
+yellow.
+
+9.2 Metal-only changes
+----------------------
+
+A change that uses the spares may touch the vias V1 to V6 and the metals M2
+to M7. The cells, their M1 pins and rails, the fill, the taps and every
+layer below stay as built, and so do the supply grid and the M7 supply pins.
+The clock tree stays as built too, because each spare flop is already one of
+its sinks. A spare's tie cell keeps driving the spares of its group that a
+change does not use.
+
+A change is written as a change list, one command a line, with names as the
+routed netlist gives them::
+
+    connect  spare_g05_inv0/A    _040441_
+    connect  spare_g05_inv0/Y    eco_west_inverted
+
+Each line moves one pin onto a net, and a net that does not exist yet is
+created. A spare input leaves its tie net when it is connected. The ECO stage
+applies the list to the final database of a release, removes the wires of
+every net that it touched, routes those nets again incrementally, and writes
+the final database, the DEF, the netlist, the extracted timing and the GDS
+under ``build/eco_rehearsal``. It stops if any cell would be added, removed,
+moved or resized, if a touched net ends with other than one driver, or if a
+line of the list cannot be read. Its make targets are listed below.
+
+==========================  ============================================================
+Target                      What it does
+==========================  ============================================================
+``spare-eco``               the change list ``ECO_CHANGES`` (default
+                            ``eco/rehearsal.txt``) on ``build/flow/final``, then
+                            the final database, extraction and GDS of the result
+``spare-eco-signoff``       ``spare-eco``, then the sign-off of the result with
+                            ``signoff/rdec_eco_rehearsal.toml``, whose frozen table
+                            holds the logic, base layers, clock tree, pins, pin order
+                            and outline to the start, and the spare check with the
+                            used spares off its free list
+``check-spares``            the spare check on the final database
+==========================  ============================================================
+
+A real fix also needs its RTL change as a patch that the bench runs, and its
+own sign-off configuration with ``[frozen]`` naming the released database.
+The sign-off configuration of the rehearsal is the model for it.
+
+The stage was rehearsed on the final database of run R6 (run E2). The
+change list ``eco/rehearsal.txt`` puts an inverter pair of spares between a
+flop and its functional load in the LLR window (west), check unit 0 (middle)
+and the output unit (east), which keeps the function. The sign-off of the
+result passed with the frozen logic, base layers, clock tree, pins, pin order
+and outline unchanged: no cell was added, removed, moved or resized. The
+frozen check counted 175 nets rerouted, against the 13 that the stage
+touched, because the router's repair passes also rewrite the wires of
+neighbouring nets, clock nets among them, so a change must expect new masks
+for V1 to M7 over a wider area than its own nets. The pairs cost 37 to 44 ps
+of setup at their loads, which had more than 700 ps.
+
+The router can stop with DRT-1231 (a pin without an access point) on a pin of
+a net that the change did not touch, once its existing wires block the access.
+The stage then stops and names the net, and the change list must reroute it as
+well with a line ``reroute NET``; the rehearsal needed one such line. Routing
+again in the same session is no remedy, since a failed route has already
+taken every wire off the database.

@@ -717,6 +717,7 @@ Repair at global route                   C1     68,955      18,571    49%
 Detailed placement, before the tree      R4     n/a         17,864    52%
 Repair at global route                   R4     n/a         18,510    54%
 Routed, after the hold ECO (sign-off)    R4     68,372      18,369    54.2%
+Routed, with the spare cells (sign-off)  R6     69,051      18,448    54.5%
 =======================================  =====  ==========  ========  ===========
 
 Runs P1 and C1 used the old outline of 244.62 x 163.08 um. Every stage also
@@ -953,6 +954,16 @@ Both clocks meet the limits at every corner, and the sign-off clocks check
 passes. In run R3, built with obstruction awareness, core_clk read 76.5 ps of
 skew at SS after the tree stage and 62.4 ps routed.
 
+In run R6, with the 60 spare flops among the core_clk sinks, the routed tree
+reads 289.8 / 58.2 ps at SS, 224.6 / 46.7 ps at TT and 191.9 / 44.1 ps at
+FF, and cfg_clk 291.8 / 11.4 ps at SS. Over the registers alone core_clk's
+skew is 43.2 ps at SS. The rest comes from posterior bank 0, whose clock
+buffer hangs on the net above the leaf buffer nearest to it, as the rule
+above says. That leaf buffer is now driven from tree level 5, so the bank is
+clocked one level early, 15.0 ps before the earliest flop. The limit is met
+and the 50 ps target is missed by 8.2 ps. A rule that picks the net by
+arrival instead of distance would remove it.
+
 In run R4 four padding buffers left the cfg_clk mean arrival 7.6 ps after that
 of core_clk at SS, at the tree stage. The mean arrivals over the register
 clock pins of the routed and extracted database are listed below
@@ -1037,45 +1048,48 @@ the 4 to 6 ps by which a chip's flat timing can read hold inside a block
 worse than the block alone, with some to spare. It then swaps the
 driver of any net over a slew or capacitance limit for the next wider cell of
 its family, which keeps every load on the net, and adds hold buffers only if
-a path still misses. The slacks of run R5 at each stage, with propagated
-clocks and the derates and uncertainties above, are listed below. Each stage
-uses its own parasitic estimate, and the last two rows are extracted.
+a path still misses. The slacks of run R6, the release run of 1.1, at each
+stage, with propagated clocks and the derates and uncertainties above, are
+listed below. Each stage uses its own parasitic estimate, and the last three
+rows are extracted.
 
 ================================  =============  ============  ==============================
 Stage                             Setup WNS, SS  Hold WNS, FF  Cells added or changed
 ================================  =============  ============  ==============================
-Clock tree, after repair          +15.7 ps       +8.2 ps       5,394 hold buffers
-Global route, after repair        +12.2 ps       +3.1 ps       21 more hold buffers
-Detailed route, extracted         +51.3 ps       +1.0 ps       none
-Hold ECO, routed                  +51.3 ps       +5.1 ps       194 Vt swaps, 1 driver upsized
-Final database                    +51.2 ps       +5.1 ps       none
+Clock tree, after repair          +15.0 ps       +8.5 ps       5,242 hold buffers
+Global route, after repair        +14.1 ps       +3.2 ps       16 more hold buffers
+Detailed route, extracted         +44.4 ps       -0.2 ps       none
+Hold ECO, routed                  +44.4 ps       +7.9 ps       149 Vt swaps
+Final database                    +44.4 ps       +6.8 ps       none
 ================================  =============  ============  ==============================
 
 Global route ends with no overflow on any layer and no antenna violation. Run
-R5, the release run, is signed off, and its sign-off timing on the tool's own
-extraction gives the worst slacks below in the func mode. Hold is the same in
-the capture and shift modes.
+R6 is signed off, and its sign-off timing on the tool's own extraction gives
+the worst slacks below in the func mode, against those of run R5 (release
+1.0). Hold is the same in the capture and shift modes.
 
-======  ==========  =========
-Corner  Setup, ps   Hold, ps
-======  ==========  =========
-SS      +51.2       +26.0
-TT      +231.5      +15.5
-FF      +296.7      +8.0
-======  ==========  =========
+======  ====================  ====================
+Corner  Setup, ps, R5 / R6    Hold, ps, R5 / R6
+======  ====================  ====================
+SS      +51.2 / +44.4         +26.0 / +27.6
+TT      +231.5 / +229.6       +15.5 / +15.3
+FF      +296.7 / +297.3       +8.0 / +8.0
+======  ====================  ====================
 
-The flow's own worst hold at FF, +5.1 ps, is on scan_in[2], which the flow
-times with scan_en free; the sign-off modes hold scan_en by case analysis and
-time scan_in in the shift mode, whose worst hold is +8.0 ps as in the func
-mode. At FF, paths into the posterior memories' write data (estimates, since
-the macros have a typical view only) and flop-to-flop paths such as
-u_lane.new_msg_c9[182] to g_row[6].u_permute.bank_msg[1] share the +8.0 ps.
+The worst setup path of run R6 runs from u_sequencer.last_iter_q[2] to
+u_llr_window.fill_q[1]. At FF, paths into the message memories' write data
+(estimates, since the macros have a typical view only) and flop-to-flop paths
+such as u_llr_window.g_slot[1].word_q[0] to u_llr_window.g_slot[0].word_q[0]
+share the +8.0 ps. The flow's own worst hold at FF, +6.8 ps, is on a path
+that no swap could improve; the flow times scan_en free, and the sign-off
+modes hold it by case analysis.
 
 Run R1 left one hold miss of 0.7 ps at FF on a message-memory data input. The
 hold ECO after routing was brought in for it, and from run R2 on every mode
 and corner meets hold.
 
-The block's hold margin is +8.0 ps at FF in the sign-off timing. Flat timing
+The block's hold margin is +8.0 ps at FF in the sign-off timing of runs R5
+and R6. Flat timing
 of a chip, with the block's routed netlist and parasitics read into it, may
 read hold inside the block 4 to 6 ps worse than the block timed alone, which
 this margin covers by 2 ps; no flat run of a chip has been made.
