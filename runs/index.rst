@@ -22,6 +22,9 @@ R2     37b50d0    routed, sign-off    +54.7    0      +2.2    0         0      1
 R3     4d299b1    routed, sign-off    +47.9    0      +3.1    0         0      18,425       `r3_route_signoff.rst`
 R4     6dab7a2    clean clone, PASS   +51.2    0      +3.0    0         0      18,369       `r4_clean_signoff.rst`
 R5     f845765    release 1.0, PASS   +51.2    0      +8.0    0         0      18,369       `r5_release.rst`
+S1     98cdfa4    global route        +14.1    0      +3.2    0         n/a    18,589       `s1_spares.rst`
+R6     1fdbf51    release 1.1, PASS   +44.4    0      +8.0    0         0      18,448       `r6_release.rst`
+E2     1fdbf51    spare ECO, PASS     +44.4    0      +8.0    n/a       0      18,448       `e2_spare_eco.rst`
 =====  =========  ==================  =======  =====  ======  ========  =====  ===========  ==============
 
 (a) one global-routing estimate pass on the placed database, before any
@@ -46,3 +49,15 @@ its views at d094d82, and was signed off with ``--record`` at 98c3b8a and
 with ``--release`` at f845765, all in the same clone and build; it is the
 release run of 1.0. Its slacks and area are the sign-off tool's, and its hold
 is the worst of every mode and corner (FF).
+S1 placed the spare groups on the global placement of release 1.0 (its
+earlier stages reused from R5's build) and ran to global route at 8 threads;
+its slacks and area are the flow's, hold at FF. Its routed database, made at
+6 threads, served the ECO stage's first run only.
+R6 built every stage up to the final database and the views in a clean clone
+at 5138bad, was signed off with ``--record`` at f54d11f and with
+``--release`` at 1fdbf51 (a first ``--release`` at 3014a70 failed the faults
+check), all in the same clone and build; it is the release run of 1.1. Its slacks and area are the sign-off tool's, and its hold is the
+worst of every mode and corner (FF).
+E2 is the metal-only ECO rehearsal on R6's final database, with its own
+sign-off configuration; it is not a release. Its slacks and area are the
+sign-off tool's.
