@@ -178,8 +178,9 @@ in `build/handoff/rdec/`.
 | `make spare-picture` | the final database with the spare groups marked |
 | `make vectors` | test cases from the model |
 
-A whole build takes about three hours at 8 threads from an empty `build/`, and
-each make target builds the stages it needs. The committed LEF and Liberty
+A whole build took about two hours at 8 threads from an empty `build/` in run
+R6, and its sign-off about 40 minutes more. Each make target builds the stages
+it needs. The committed LEF and Liberty
 views are in `views/`.
 
 | folder | content |
