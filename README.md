@@ -12,7 +12,8 @@ macro on ASAP7 at a 1.0 GHz core clock with eight SRAM macros.
 Release 1.1: commit 1fdbf51, run R6, where `signoff run signoff/rdec.toml --release`
 printed SIGNOFF PASS in a clean clone (record `runs/r6_release.rst`). It adds
 720 spare cells in 60 groups to the base layers and a metal-only ECO stage
-that uses them, with function, outline, pins, LEF and every target as in 1.0.
+that uses them. Function, outline, pins and LEF are those of 1.0, and every
+limit of the specification is met as in 1.0.
 
 Release 1.0: commit f845765, run R5 (record `runs/r5_release.rst`). It stays
 buildable from its own commit.
@@ -48,9 +49,13 @@ Interface specification and the Integration notes for the chip are in `doc/`.
 
 Release 1.1 is run R6. A clean clone, with `build/` linked to an empty folder
 and an empty HOME, built every stage from synthesis to GDS and the views.
-`make signoff SIGNOFF_ARGS=--record` on that build printed SIGNOFF PASS, the
-renewed `runs/signoff.csv` was committed, and `signoff run --release` at that
-commit printed SIGNOFF PASS with `signoff/pending` empty. The committed LEF is
+`make signoff SIGNOFF_ARGS=--record` on that build printed SIGNOFF PASS and
+the renewed `runs/signoff.csv` was committed (3014a70). `signoff run
+--release` there failed only the faults check, on a fault whose command needed
+the whole build, which the sign-off tool's copy of a project over 3 GB lacks.
+With that fault's command narrowed to the fan-out check's own bad input
+(1fdbf51), `signoff run --release` printed SIGNOFF PASS with `signoff/pending`
+empty. The committed LEF is
 release 1.0's, byte for byte, and the rebuilt check passed on it; the four
 Liberty models were committed again, because the spares moved their area and
 arcs. The project's own checks passed on the same build, and each failed on
@@ -61,14 +66,15 @@ Release 1.1 changed the following from 1.0.
 * Spare cells (Specification, section 11.7). After global placement,
   `flow/spares.py` places 60 groups of 12 RVT spares (two INVx2, BUFx2,
   NAND2x1, NOR2x1, AND2x2, XNOR2x1, AO21x1, OA21x2, AOI22x1, OA211x2 and a
-  DFFHQNx1) with a tie cell, by equal shares of the logic, none within 6 um of
-  a macro. Their inputs are tied low, their outputs are open, the spare flops
+  DFFHQNx1) with a tie cell, by equal shares of the logic, each placed at
+  least 6 um from every macro. Their inputs are tied low, their outputs are open, the spare flops
   are on the core_clk tree and on no scan chain, and all but the flops are
   dont_touch. They cost 78.8 um2 of cell area (0.23 points of utilization).
   In the workload they draw 70.6 uW, nearly all of it in the 60 flops' clock
   pins, and leak 0.1 uW; the block's workload power rose by 0.16 mW, of it
-  0.14 mW in the clock network. Setup at SS reads +44.4 ps against 1.0's +51.2 ps, from a changed
-  placement and route, and hold at FF stays at +8.0 ps.
+  0.14 mW in the clock network. Setup at SS reads +44.4 ps against 1.0's
+  +51.2 ps, from a changed placement and route, and hold at FF stays at
+  +8.0 ps.
 * A project check of the spares (`scripts/spare_check.py`, in `make
   own-checks` and `make own-checks-fail`).
 * A metal-only ECO stage (`make spare-eco`, `flow/eco_spares.tcl`) that takes
