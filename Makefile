@@ -17,6 +17,7 @@ all: check
 
 include flow/flow.mk
 -include flow/backend.mk
+-include flow/base.mk
 -include scripts/checks.mk
 -include tests/formal/formal.mk
 
