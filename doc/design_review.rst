@@ -16,7 +16,14 @@ hazards), and each fault was accepted only with its failing case. Findings
 DR-1 to DR-9 come from the first review, DR-10 to DR-12 from a second
 review of the design as revised after the first, and DR-13 to DR-19 from a
 review of the spare-cell plan of release 1.1 (Specification, section 11.7)
-against a build of its flow to global route. The findings are listed below
+against a build of its flow to global route. DR-20 comes from a review of the
+Interface specification after release 1.1 and is the reason for the RTL change
+of release 1.2, and DR-21 on from a review of that change, its specification
+and its change list for the metal-only ECO. That review also proved, by SAT
+on the D-pin functions, that release 1.1's netlist with the change list
+applied gives the three changed registers of release 1.2's synthesized
+netlist, and traced the reset and counter cases of the Interface
+specification, section 6, on the RTL. The findings are listed below
 with the fix now in the design and the testbench run or flow run that covers
 each. Testbench runs are named by their ``+test=`` argument, and flow runs by
 their name in the run table (RDEC runs, section 1). A finding marked pending
@@ -229,3 +236,28 @@ has no run that covers it yet.
        spare flop's missing reset.
      - The three sentences are corrected.
      - none, text only
+   * - DR-20
+     - medium
+     - After every core_rst_n reset the block sends the abort beat (error
+       code 5), and ERRORS counted it as it counts a failed frame. Firmware
+       that takes ERRORS / FRAMES as the frame error rate, or raises an alarm
+       when ERRORS moves, reads every core reset as a decode failure and
+       cannot tell the two apart.
+     - Release 1.2: ERRORS counts status beats with codes 1 to 4 only, and
+       the abort beat counts in FRAMES alone. A read-only REVISION register at
+       0x020 reads 0x0000_0102, so software can tell the counting rules apart
+       (releases 1.0 and 1.1 read 0 there). Made in metal on release 1.1's
+       spares (Interface specification, sections 5.2 and 5.3).
+     - core_reset, cfg_reset, event_parity, backpressure and errors runs;
+       faults abort_errors, abort_next_error, revision_value and
+       revision_address; run R7
+   * - DR-21
+     - low
+     - The Interface specification's row for an abort beat during a
+       cfg_rst_n reset did not say what happens to a beat that transfers
+       after the port has risen but before R2. Traced on the RTL, such a beat
+       is not counted, because the toggle changes one core_clk edge after the
+       transfer, while the synchronized reset is still low up to R2.
+     - The row now gives the outcome by core_clk edge against R2.
+     - none, text only. The review's own trace on the RTL shows FRAMES at 0
+       for a beat one core_clk cycle before R2 and at 1 for one at R2.

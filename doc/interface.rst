@@ -196,6 +196,9 @@ Code   Name            Case and outcome
                        other beat, with every other field 0
 =====  ==============  ========================================================
 
+Codes 1 to 4 come only in the status beat of a frame, and code 5 only in the
+abort beat.
+
 An invalid header that carries s_llr_tlast is reported as error 1, and nothing
 is discarded after it.
 
@@ -270,9 +273,10 @@ Address           Register               Access  Fields (reset value)
 0x008             OFFSET                 RW      [3:0] beta_lt (1), [11:8] beta_pre (1)
 0x00C             STATUS                 RO      [0] busy, [1] core_in_reset
 0x010             FRAMES                 RO      [31:0] status beats sent (0)
-0x014             ERRORS                 RO      [31:0] status beats with an error (0)
+0x014             ERRORS                 RO      [31:0] status beats with codes 1 to 4 (0)
 0x018             DISCARDED              RO      [31:0] input beats dropped (0)
 0x01C             ID                     RO      [31:0] 0x52444543
+0x020             REVISION               RO      [15:8] major (1), [7:0] minor (2)
 0x100 + 4e        PARTITION[e],          RW      [3:0] boundary mask
                   e = 0 to 63                    (DEFAULT_PARTITION[e])
 ================  =====================  ======  ==========================================
@@ -295,11 +299,17 @@ the frame's status beat has transferred. STATUS.core_in_reset is 1 while the
 core_clk domain is in reset.
 
 FRAMES counts status beats transferred on the output stream, the abort beats
-included. ERRORS counts those among them with a nonzero error code. DISCARDED
+included. ERRORS counts those among them with error codes 1 to 4, so the abort
+beat that follows a core_rst_n reset is not counted as an error. DISCARDED
 counts dropped input beats. The three counters wrap at 2^32, are cleared only
 by cfg_rst_n, and keep their values through a core_rst_n reset. An event is
 counted within two cfg_clk cycles of its transfer, and events during a
 cfg_rst_n reset are not counted.
+
+REVISION reads 0x0000_0102 for release 1.2 of the block. Releases 1.0 and
+1.1 have no register at 0x020 and read 0 there, and they count the abort beat
+in ERRORS as well. Software that needs to tell the two counting rules apart
+reads REVISION once, and takes a nonzero value as the rule above.
 
 PARTITION[e].mask is entry e of the partition table, with the boundary mask
 defined in the Specification, section 2.6. The reset values are the default
@@ -367,6 +377,23 @@ fixed as listed below, or the order is stated to be free.
    * - Error frames
      - The status beat of an error frame takes the place of the whole output
        frame, in frame order, and counts in FRAMES and ERRORS.
+   * - Abort beat and a frame with an error in the next few cycles
+     - The abort beat counts in FRAMES only. The status beat of the next
+       frame counts in FRAMES, and in ERRORS when its code is 1 to 4, however
+       soon it follows the abort beat.
+   * - Abort beat transferring while cfg_rst_n is asserted, or as it ends
+     - Not counted when it transfers at a core_clk edge before R2 of
+       cfg_rst_n, also after the port has risen again, as no event during a
+       cfg_rst_n reset is counted (section 5.3). One that transfers at the
+       core_clk edge that coincides with R2, or later, counts in FRAMES.
+   * - Read of REVISION, ERRORS or FRAMES just after a reset
+     - After cfg_rst_n the first AR can transfer at R3. That read returns
+       0x0000_0102 from REVISION, and 0 from ERRORS and FRAMES unless an
+       event has been counted from R2 on. A core_rst_n reset alone leaves the
+       s_cfg_* port open, so a read at any cfg_clk edge during or after it
+       returns the counters as they were kept. The abort beat then counts in
+       FRAMES as any event does (order free for two cfg_clk cycles, as in the
+       row above), never in ERRORS, and REVISION is unchanged.
 
 7. Resets
 =========
@@ -422,8 +449,15 @@ The outcome of each reset alone is listed below.
      - kept
      - return to their reset values, CTRL.enable = 0
    * - FRAMES, ERRORS, DISCARDED
-     - kept. The abort beat is counted in FRAMES and ERRORS when it transfers.
+     - kept. The abort beat is counted in FRAMES when it transfers, and not
+       in ERRORS.
      - cleared, and events during the reset are not counted
+
+When both resets are asserted together, each domain acts as in its own
+column. The counters are cleared, and the abort beat that follows the core
+reset counts in FRAMES only if it transfers at R2 of cfg_rst_n or later.
+REVISION and ID are constants and read the same before and after either
+reset.
 
 A master on the AXI4-Lite port must treat a write or read left without a
 response by cfg_rst_n as lost, since the slave does not remember it.

@@ -62,6 +62,7 @@ module rdec_cfg
   localparam logic [9:0] ADDR_ERRORS     = REG_ERRORS[11:2];
   localparam logic [9:0] ADDR_DISCARDED  = REG_DISCARDED[11:2];
   localparam logic [9:0] ADDR_ID         = REG_ID[11:2];
+  localparam logic [9:0] ADDR_REVISION   = REG_REVISION[11:2];
   localparam logic [3:0] PARTITION_PAGE  = REG_PARTITION[11:8];
 
   localparam logic [5:0] ITER_LIMIT_RESET = 6'(ITER_LIMIT_DEFAULT);
@@ -282,6 +283,7 @@ module rdec_cfg
         ADDR_ERRORS:     read_value      = errors_q;
         ADDR_DISCARDED:  read_value      = discarded_q;
         ADDR_ID:         read_value      = ID_VALUE;
+        ADDR_REVISION:   read_value      = REVISION_VALUE;
         default:         read_value      = 32'd0;
       endcase
     end

@@ -307,13 +307,14 @@ module rdec_output
 
   // Cleared by the cfg reset together with the counters that sample them,
   // and kept through a core reset so that no change appears out of nothing.
+  // The abort beat, the only beat with code 5, counts as a frame only.
   always_ff @(posedge clk) begin
     if (!cfg_rst_n) begin
       frame_toggle_q <= 1'b0;
       error_toggle_q <= 1'b0;
     end else if (status_taken) begin
       frame_toggle_q <= ~frame_toggle_q;
-      if (beats_q[STATUS_ERROR_LSB +: 4] != ERR_NONE) begin
+      if ((beats_q[STATUS_ERROR_LSB +: 4] != ERR_NONE) & ~abort_beat_q) begin
         error_toggle_q <= ~error_toggle_q;
       end
     end

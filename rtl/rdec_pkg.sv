@@ -95,9 +95,11 @@ package rdec_pkg;
   localparam logic [11:0] REG_ERRORS     = 12'h014;
   localparam logic [11:0] REG_DISCARDED  = 12'h018;
   localparam logic [11:0] REG_ID         = 12'h01C;
+  localparam logic [11:0] REG_REVISION   = 12'h020;
   localparam logic [11:0] REG_PARTITION  = 12'h100;
 
   localparam logic [31:0] ID_VALUE       = 32'h5244_4543;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0102;
 
   localparam int CTRL_ENABLE_BIT     = 0;
   localparam int CTRL_EARLY_STOP_BIT = 1;

@@ -52,6 +52,22 @@ patch = "tests/faults/abort_beat.patch"
 fails = "bench:run/test=core_reset"
 
 [[fault]]
+patch = "tests/faults/abort_errors.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/revision_value.patch"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+patch = "tests/faults/revision_address.patch"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+patch = "tests/faults/abort_next_error.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
 patch   = "tests/faults/model_stop_zero.patch"
 command = "make model-check"
 says    = "FAIL all-zero LLRs not converged"

@@ -25,8 +25,11 @@ REG_FRAMES     = 0x010
 REG_ERRORS     = 0x014
 REG_DISCARDED  = 0x018
 REG_ID         = 0x01C
+REG_REVISION   = 0x020
+REG_UNMAPPED   = 0x024
 REG_PARTITION  = 0x100
 ID_VALUE       = 0x52444543
+REVISION_VALUE = 0x00000102
 
 ALL_FIVE  = [0b1111] * 64
 ALL_THREE = [0b0101] * 64
@@ -48,6 +51,9 @@ FRAME_SLACK   = 10
 # format, the scenarios use these bench items:
 #
 #   R addr data [mask]        AXI4-Lite read whose rdata & mask must equal data (mask 0 prints only)
+#   Q core|cfg addr data [mask]
+#                             read as R, whose AR must transfer at the first cfg edge from R3
+#                             of that domain's reset in progress (a cfg reset holds it until R3)
 #   C addr old new            write new and read the same register together, and the read
 #                             returns old when accepted no later than the write, else new
 #   A addr old new lag order  write new and read the same register, with the AR transfer at
@@ -66,7 +72,7 @@ FRAME_SLACK   = 10
 #                             holds for length edges. The next item starts once asserted.
 #   K                         expected beats before this mark may be cut by a core reset
 #   B 0|1                     background reads of the ID register and writes to an
-#                             unmapped address
+#                             unmapped address (0x024)
 #   E 0|1                     check that no header transfers while CTRL.enable is 0 (on at
 #                             start, off while discarding, where a header may wait for the bit)
 #   G gap ready axi           percent of stream gaps, percent of tready low, AXI4-Lite delay
@@ -112,7 +118,7 @@ class Scenario(model.CaseFile):
         for tuser, _, data in beats:
             if tuser:
                 self.frames += 1
-                if (data >> 24) & 0xF:
+                if model.ERR_HEADER <= (data >> 24) & 0xF <= model.ERR_CAPACITY:
                     self.errors += 1
 
     def status(self, error, n_lt, tag):
@@ -127,6 +133,9 @@ class Scenario(model.CaseFile):
 
     def read(self, addr, data, mask=0xFFFFFFFF):
         self.lines.append(f"R {addr:03x} {data & 0xFFFFFFFF:08x} {mask:08x}")
+
+    def first_read(self, domain, addr, data, mask=0xFFFFFFFF):
+        self.lines.append(f"Q {domain} {addr:03x} {data & 0xFFFFFFFF:08x} {mask:08x}")
 
     def concurrent(self, addr, old, new):
         self.lines.append(f"C {addr:03x} {old:08x} {new:08x}")
@@ -170,6 +179,13 @@ class Scenario(model.CaseFile):
     def configure(self, cfg, enable=True, with_table=False):
         for addr, data in cfg.register_writes(enable=enable, with_table=with_table):
             self.write(addr, data)
+
+    def cleared(self):
+        """Counters after a cfg reset, before any event after its R2."""
+        self.frames = 0
+        self.errors = 0
+        self.discarded = 0
+        self.discarded_known = True
 
     def counters(self):
         """Read the event counters once every status beat so far has been seen."""
@@ -428,20 +444,24 @@ def core_reset():
     s.abort()
     s.frame(2500, cfg, 3.0, note="(header pending through the reset)")
 
-    s.comment("reset after 10 output beats while tready is random")
+    s.comment("reset after 10 output beats while tready is random, REVISION read at the first cfg edge from R3")
     s.sync()
     s.gaps(0, 40, 0)
     trigger = s.beats_out + 10
     s.frame(2160, cfg, 4.0, received=10, note="(cut in output)")
     s.reset("core", "out", trigger, 0, 6, "mid")
+    s.unordered()
+    s.first_read("core", REG_REVISION, REVISION_VALUE)
     s.abort()
     s.frame(2200, cfg, 4.0)
     s.sync()
     s.gaps(0, 0, 0)
 
     s.comment("sink not ready after a reset: the abort beat holds while the next frame loads and decodes")
+    s.comment("FRAMES read at the first cfg edge from R3 has no abort beat to count yet")
     s.reset("core", "now", 0, 0, 6, "mid")
     s.gaps(0, 100, 0)
+    s.first_read("core", REG_FRAMES, s.frames)
     s.abort()
     s.frame(2160, cfg, 4.0)
     s.delay("s", 1200)
@@ -459,12 +479,49 @@ def core_reset():
     s.read(REG_STATUS, 0x0, 0x3)
     s.frame(2160, cfg, 4.0)
     s.counters()
+
+    s.comment("reset 100 cycles into the decode after a header error: ERRORS read at the first cfg edge")
+    s.comment("from R3 keeps its count, and the abort beat adds to FRAMES only")
+    s.sync()
+    s.header_error(2159, s.seed(), 1)
+    s.frame(2160, cfg, 4.0, decoded=False, received=0, note="(aborted in decode)")
+    s.reset("core", "now", 0, 100, 3, "mid")
+    s.unordered()
+    s.first_read("core", REG_ERRORS, s.errors)
+    s.abort()
+    s.frame(2300, cfg, 4.0, note="(header pending through the reset)")
+    s.counters()
+
+    s.comment("header error pending through a reset in mid-decode: its status beat follows the abort beat")
+    s.comment("at once and counts in ERRORS")
+    s.sync()
+    s.frame(2160, cfg, 4.0, decoded=False, received=0, note="(aborted in decode)")
+    s.reset("core", "now", 0, 60, 2, "edge")
+    s.abort()
+    s.header_error(4938, s.seed(), 1)
+    s.frame(2200, cfg, 4.0)
+    s.counters()
+
+    s.comment("capacity error as the first frame after a reset in mid-decode, one check a row")
+    s.sync()
+    small = model.Config(table=ALL_ONE, beta_lt=1, beta_pre=2, iter_limit=3, early_stop=False)
+    s.write(REG_CTRL, ctrl(False, False))
+    s.table(ALL_ONE)
+    s.write(REG_CTRL, ctrl(True, False))
+    s.frame(2160, small, 4.0, decoded=False, received=0, note="(aborted in decode)")
+    s.reset("core", "now", 0, 80, 4, "mid")
+    s.abort()
+    result = s.frame(4000, small, 4.0, note="(header pending through the reset)")
+    assert result.error == model.ERR_CAPACITY
+    s.frame(2160, small, 4.0)
+    s.counters()
     s.finish()
     return s
 
 
 def cfg_reset():
-    s = Scenario("cfg_reset", "cfg_rst_n alone in mid-stream with a non-default table, frame in flight unaffected", 105)
+    s = Scenario("cfg_reset", "cfg_rst_n alone in mid-stream with a non-default table, frame in flight unaffected, "
+                 "then both resets together", 105)
     table = shuffled_table(s.rng)
     cfg = model.Config(table=table, beta_lt=2, beta_pre=2, iter_limit=3, early_stop=False)
     default = model.Config()
@@ -504,6 +561,50 @@ def cfg_reset():
     s.write(REG_CTRL, ctrl(True, False))
     s.write(REG_ITER_LIMIT, 2)
     s.frame(2160, two, 4.0)
+
+    s.comment("REVISION, ERRORS and FRAMES, each read at R3 of its own reset, the first edge that takes an AR,")
+    s.comment("after a header error has made both counters nonzero")
+    for addr, value in ((REG_REVISION, REVISION_VALUE), (REG_ERRORS, 0), (REG_FRAMES, 0)):
+        s.sync()
+        s.write(REG_CTRL, ctrl(True, False))
+        s.header_error(2159, s.seed(), 1)
+        s.sync()
+        s.delay("c", 8)
+        s.reset("cfg", "now", 0, 0, 3, "mid")
+        s.cleared()
+        s.first_read("cfg", addr, value)
+    s.sync()
+    s.write(REG_ITER_LIMIT, 2)
+    s.write(REG_CTRL, ctrl(True, False))
+    s.header_error(4938, s.seed(), 1)
+    s.frame(2160, two, 4.0)
+    s.counters()
+
+    s.comment("both resets together, the cfg reset the longer: the abort beat transfers during it and is")
+    s.comment("not counted")
+    s.sync()
+    s.reset("core", "now", 0, 0, 6, "mid")
+    s.reset("cfg", "now", 0, 0, 20, "mid")
+    s.abort()
+    s.cleared()
+    s.first_read("cfg", REG_FRAMES, s.frames)
+    s.sync()
+    s.read(REG_REVISION, REVISION_VALUE)
+    s.counters()
+
+    s.comment("both resets together, the core reset the longer: the abort beat comes after R2 of the cfg")
+    s.comment("reset and counts in FRAMES only")
+    s.reset("cfg", "now", 0, 0, 3, "mid")
+    s.cleared()
+    s.reset("core", "now", 0, 0, 30, "mid")
+    s.first_read("cfg", REG_ERRORS, s.errors)
+    s.abort()
+    s.counters()
+    s.write(REG_ITER_LIMIT, 2)
+    s.write(REG_CTRL, ctrl(True, False))
+    s.header_error(2159, s.seed(), 1)
+    s.frame(2160, two, 4.0)
+    s.counters()
     s.finish()
     return s
 
@@ -529,8 +630,11 @@ def backpressure():
     s.read(REG_OFFSET, offset(1, 4))
     s.write(REG_ID, 0)
     s.read(REG_ID, ID_VALUE)
-    s.write(0x020, 0x1234)
-    s.read(0x020, 0)
+    s.write(REG_REVISION, 0x1234)
+    s.read(REG_REVISION, REVISION_VALUE)
+    s.read(REG_REVISION | 0x3, REVISION_VALUE)
+    s.write(REG_UNMAPPED, 0x1234)
+    s.read(REG_UNMAPPED, 0)
     s.read(0x0FC, 0)
     s.read(0x200, 0)
     s.write(REG_PARTITION + 4 * 5, 0xFFFF_FFF9)
@@ -632,7 +736,8 @@ def window(name, table, title, seed):
 
 
 def event_parity():
-    s = Scenario("event_parity", "frame starts shifted by one core cycle, FRAMES and ERRORS count every status beat", 108)
+    s = Scenario("event_parity", "frame starts and core resets shifted by one core cycle, FRAMES counts every status "
+                 "beat and ERRORS every error beat", 108)
     cfg = model.Config(iter_limit=1, early_stop=False)
     s.configure(cfg)
     for k in range(12):
@@ -642,6 +747,17 @@ def event_parity():
             s.frame(2160, cfg, 4.0)
         else:
             s.header_error(2159 if k % 2 else 4938, s.seed(), 1)
+    s.counters()
+
+    s.comment("core resets shifted by one cycle, each with a header error pending through it: the abort")
+    s.comment("beat counts in FRAMES only, the error beat right after it in FRAMES and ERRORS")
+    s.comment("the header is presented after A2, since the idle input could take it at A2 and lose it")
+    for k in range(4):
+        s.sync()
+        s.reset("core", "now", 0, k, 3, "mid")
+        s.delay("s", 1)
+        s.abort()
+        s.header_error(2159 if k % 2 else 4938, s.seed(), 1)
     s.counters()
     s.finish()
     return s
