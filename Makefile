@@ -16,8 +16,8 @@ all: check
 # ----------------------------------------------------------------------------
 
 include flow/flow.mk
--include flow/backend.mk
 -include flow/base.mk
+-include flow/backend.mk
 -include scripts/checks.mk
 -include tests/formal/formal.mk
 
@@ -52,7 +52,7 @@ check: model-check bench ci-flow early
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-signoff: final views
+signoff: release views release-digest
 	signoff run signoff/rdec.toml -j 8 $(SIGNOFF_ARGS)
 	$(MAKE) own-checks
 

@@ -27,7 +27,21 @@ FINAL_ODB   := $(FLOW_OUT)/final/rdec_final.odb
 FINAL_DEF   := $(FLOW_OUT)/final/rdec_final.def
 FINAL_GDS   := $(FLOW_OUT)/final/rdec_final.gds
 FINAL_V     := $(FLOW_OUT)/final/rdec_final.v
-VIEWS_DIR   := $(FLOW_OUT)/views
+
+# Release 1.2, built on release 1.1's base by section 13
+RELEASE_CHANGES  := eco/release_1_2.txt
+RELEASE_DIR      := $(BUILD)/release
+RELEASE_EDIT     := $(RELEASE_DIR)/edit
+RELEASE_ROUTE    := $(RELEASE_DIR)/route
+RELEASE_ECO_ODB  := $(RELEASE_ROUTE)/rdec_eco.odb
+RELEASE_ODB      := $(RELEASE_DIR)/final/rdec_final.odb
+RELEASE_DEF      := $(RELEASE_DIR)/final/rdec_final.def
+RELEASE_V        := $(RELEASE_DIR)/final/rdec_final.v
+RELEASE_GDS      := $(RELEASE_DIR)/final/rdec_final.gds
+
+
+# Hand-off views of the release
+VIEWS_DIR   := $(RELEASE_DIR)/views
 
 cts:   $(CTS_ODB)
 grt:   $(GRT_ODB)
@@ -175,27 +189,27 @@ VIEW_FILES := $(VIEWS_DIR)/rdec.gds $(VIEWS_DIR)/rdec.lef $(VIEWS_DIR)/rdec.v $(
 
 views: $(VIEW_FILES)
 
-$(VIEWS_DIR)/inputs.sha: $(FINAL_ODB) FORCE
-	$(call stamp,$(FINAL_ODB) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/views.tcl,"")
+$(VIEWS_DIR)/inputs.sha: $(RELEASE_ODB) FORCE
+	$(call stamp,$(RELEASE_ODB) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/views.tcl,"")
 
 # Parasitics a corner a session; the slow one also writes the abstract
 $(VIEWS_DIR)/rdec_ss.spef $(VIEWS_DIR)/rdec.lef $(VIEWS_DIR)/rdec_phys.v &: $(VIEWS_DIR)/inputs.sha
 	@mkdir -p $(VIEWS_DIR)
 	$(call run_stage,views_ss,\
-	  CORNERS=ss IN_ODB=$(FINAL_ODB) VIEWS_DIR=$(VIEWS_DIR) WRITE_ABSTRACT=1 \
+	  CORNERS=ss IN_ODB=$(RELEASE_ODB) VIEWS_DIR=$(VIEWS_DIR) WRITE_ABSTRACT=1 \
 	    $(BE_OPENROAD) $(FLOW_DIR)/views.tcl)
 
 $(VIEWS_DIR)/rdec_ff.spef: $(VIEWS_DIR)/inputs.sha | $(VIEWS_DIR)/rdec_ss.spef
 	@mkdir -p $(VIEWS_DIR)
 	$(call run_stage,views_ff,\
-	  CORNERS=ff IN_ODB=$(FINAL_ODB) VIEWS_DIR=$(VIEWS_DIR) WRITE_ABSTRACT=0 \
+	  CORNERS=ff IN_ODB=$(RELEASE_ODB) VIEWS_DIR=$(VIEWS_DIR) WRITE_ABSTRACT=0 \
 	    $(BE_OPENROAD) $(FLOW_DIR)/views.tcl)
 
-$(VIEWS_DIR)/rdec.gds: $(FINAL_GDS)
+$(VIEWS_DIR)/rdec.gds: $(RELEASE_GDS)
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(VIEWS_DIR)/rdec.v: $(FINAL_V)
+$(VIEWS_DIR)/rdec.v: $(RELEASE_V)
 	@mkdir -p $(dir $@)
 	cp $< $@
 
@@ -207,7 +221,7 @@ $(VIEWS_DIR)/sdc_%.sha: $(VIEWS_DIR)/rdec_%.spef FORCE
 define view_sdc_rule
 $(VIEWS_DIR)/rdec_$(1)_$(2).sdc: $(VIEWS_DIR)/sdc_$(2).sha
 	$$(call run_stage,sdc_$(1)_$(2),\
-	  CORNERS=$(2) BE_THREADS=2 IN_ODB=$(FINAL_ODB) IN_SPEF=$(VIEWS_DIR)/rdec_$(2).spef \
+	  CORNERS=$(2) BE_THREADS=2 IN_ODB=$(RELEASE_ODB) IN_SPEF=$(VIEWS_DIR)/rdec_$(2).spef \
 	  MODE_SDC=flow/sdc/rdec_$(1).sdc OUT_SDC=$$@ \
 	    openroad -no_init -no_splash -threads 2 -exit $(FLOW_DIR)/sdc_standalone.tcl)
 endef
@@ -221,7 +235,7 @@ $(VIEWS_DIR)/model_$(1).sha: $(VIEWS_DIR)/rdec_func_$(1).sdc FORCE
 
 $(VIEWS_DIR)/rdec_$(1).lib $(VIEWS_DIR)/rdec_$(1)_min.lib &: $(VIEWS_DIR)/model_$(1).sha
 	$$(call run_stage,model_$(1),\
-	  CORNERS=$(1) BE_THREADS=2 IN_ODB=$(FINAL_ODB) IN_SPEF=$(VIEWS_DIR)/rdec_$(1).spef \
+	  CORNERS=$(1) BE_THREADS=2 IN_ODB=$(RELEASE_ODB) IN_SPEF=$(VIEWS_DIR)/rdec_$(1).spef \
 	  IN_SDC=$(VIEWS_DIR)/rdec_func_$(1).sdc IN_SLEWS=$(VIEWS_DIR)/rdec_func_$(1).slews \
 	  OUT_LIB=$(VIEWS_DIR)/rdec_$(1).lib OUT_MIN_LIB=$(VIEWS_DIR)/rdec_$(1)_min.lib PYTHON=$(PYTHON) \
 	    openroad -no_init -no_splash -threads 2 -exit $(FLOW_DIR)/model.tcl)
@@ -248,13 +262,13 @@ SPARE_ECO_GDS := $(SPARE_ECO_DIR)/rdec_eco.gds
 
 spare-eco: $(SPARE_ECO_ODB) $(SPARE_ECO_GDS)
 
-$(SPARE_ECO_DIR)/inputs.sha: $(FINAL_ODB) FORCE
-	$(call stamp,$(FINAL_ODB) $(ECO_CHANGES) $(BE_COMMON) $(FLOW_DIR)/eco_spares.tcl,"$(GRT_ADJUSTMENTS) $(DRT_END_ITER)")
+$(SPARE_ECO_DIR)/inputs.sha: $(BASE_ODB) FORCE
+	$(call stamp,$(BASE_ODB) $(ECO_CHANGES) $(BE_COMMON) $(FLOW_DIR)/eco_spares.tcl,"$(GRT_ADJUSTMENTS) $(DRT_END_ITER)")
 
 $(SPARE_ECO_ROUTED): $(SPARE_ECO_DIR)/inputs.sha
 	@mkdir -p $(dir $@)
 	$(call run_stage,spare_eco,\
-	  CORNERS="ss ff" IN_ODB=$(FINAL_ODB) ECO_CHANGES=$(ECO_CHANGES) OUT_ODB=$@ REPORT_DIR=$(dir $@) \
+	  CORNERS="ss ff" IN_ODB=$(BASE_ODB) ECO_CHANGES=$(ECO_CHANGES) OUT_ODB=$@ REPORT_DIR=$(dir $@) \
 	    $(BE_OPENROAD) $(FLOW_DIR)/eco_spares.tcl)
 
 $(SPARE_ECO_ODB) $(SPARE_ECO_DEF) $(SPARE_ECO_V) &: $(SPARE_ECO_ROUTED) $(BE_COMMON) $(FLOW_DIR)/final.tcl
@@ -293,17 +307,123 @@ handoff: views
 # Picture of the routed layout
 # ----------------------------------------------------------------------------
 
-ROUTED_PNG := $(FLOW_OUT)/final/rdec_final.png
+ROUTED_PNG := $(RELEASE_DIR)/final/rdec_final.png
 
 picture: $(ROUTED_PNG)
 
-$(ROUTED_PNG): $(FINAL_ODB) $(FLOW_DIR)/picture.tcl
-	IN_ODB=$(FINAL_ODB) OUT_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 2 -exit $(FLOW_DIR)/picture.tcl
+$(ROUTED_PNG): $(RELEASE_ODB) $(FLOW_DIR)/picture.tcl
+	IN_ODB=$(RELEASE_ODB) OUT_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 2 -exit $(FLOW_DIR)/picture.tcl
 
 # Picture of the final database with the spare groups marked
-SPARES_PNG := $(FLOW_OUT)/final/rdec_spares.png
+SPARES_PNG := $(RELEASE_DIR)/final/rdec_spares.png
 
 spare-picture: $(SPARES_PNG)
 
-$(SPARES_PNG): $(FINAL_ODB) $(FLOW_DIR)/spare_picture.py $(FLOW_DIR)/spare_plan.py
-	$(ODB_PYTHON) $(FLOW_DIR)/spare_picture.py $(FINAL_ODB) $@
+$(SPARES_PNG): $(RELEASE_ODB) $(FLOW_DIR)/spare_picture.py $(FLOW_DIR)/spare_plan.py $(RELEASE_CHANGES)
+	$(ODB_PYTHON) $(FLOW_DIR)/spare_picture.py $(RELEASE_ODB) $@ --used $(RELEASE_CHANGES)
+
+# ----------------------------------------------------------------------------
+# 13. Release 1.2: a metal-only change on release 1.1's base layers
+# ----------------------------------------------------------------------------
+
+# The change list rewires spares of release 1.1's final database (make base,
+# flow/base.mk). Only the touched nets are routed, in a scratch session from
+# the DEF in which every other net is held as fixed special wiring, and their
+# wires are spliced into the patched DEF. The cells, fill, clock tree and the
+# masks above ECO_TOP_LAYER stay as release 1.1 built them.
+export ECO_BOTTOM_LAYER := M2
+export ECO_TOP_LAYER    := M4
+
+# A keep-out is a router marker's box, grown by ECO_KEEPOUT_MARGIN (nm) on
+# each side. One M2 track (36 nm) blocked a spare's pin access.
+export ECO_KEEPOUT_MARGIN := 0
+ECO_ROUTE_PASSES   := 1 2 3 4 5 6
+ECO_NEIGHBOUR_PASS := 4
+
+.PHONY: release release-digest release-paths
+
+release: $(RELEASE_ODB) $(RELEASE_GDS) $(RELEASE_V)
+
+$(RELEASE_EDIT)/inputs.sha: $(BASE_ODB) FORCE
+	$(call stamp,$(BASE_ODB) $(RELEASE_CHANGES) $(FLOW_DIR)/eco_connect.tcl,"")
+
+$(RELEASE_EDIT)/rdec_patched.def $(RELEASE_EDIT)/eco_nets.txt $(RELEASE_EDIT)/eco_marks.txt &: $(RELEASE_EDIT)/inputs.sha
+	@mkdir -p $(RELEASE_EDIT)
+	$(call run_stage,release_edit,\
+	  IN_ODB=$(BASE_ODB) ECO_CHANGES=$(RELEASE_CHANGES) OUT_ODB=$(RELEASE_EDIT)/rdec_connected.odb \
+	  OUT_DEF=$(RELEASE_EDIT)/rdec_patched.def OUT_NETS=$(RELEASE_EDIT)/eco_nets.txt \
+	  OUT_MARKS=$(RELEASE_EDIT)/eco_marks.txt REPORT_DIR=$(RELEASE_EDIT)/ \
+	    $(BE_OPENROAD) $(FLOW_DIR)/eco_connect.tcl)
+
+$(RELEASE_ROUTE)/inputs.sha: $(RELEASE_EDIT)/rdec_patched.def FORCE
+	$(call stamp,$(RELEASE_EDIT)/rdec_patched.def $(RELEASE_EDIT)/eco_nets.txt $(RELEASE_EDIT)/eco_marks.txt \
+	  $(FLOW_DIR)/eco_route_held.tcl $(FLOW_DIR)/eco_splice.py $(FLOW_DIR)/eco_database.tcl,\
+	  "$(ECO_BOTTOM_LAYER) $(ECO_TOP_LAYER) $(DRT_END_ITER) $(ECO_KEEPOUT_MARGIN) $(ECO_ROUTE_PASSES) $(ECO_NEIGHBOUR_PASS)")
+
+# The router sees no corner spacing to the held wires. eco_database.tcl
+# checks the touched nets again with every wire an ordinary one, and writes
+# each marker's place as a keep-out for the next pass. From pass
+# ECO_NEIGHBOUR_PASS on, the held nets that those markers name are routed
+# again as well, and they count among the nets that the change reroutes.
+$(RELEASE_ECO_ODB): $(RELEASE_ROUTE)/inputs.sha
+	@mkdir -p $(RELEASE_ROUTE) $(LOG_DIR)
+	@rm -f $(RELEASE_ROUTE)/keepouts.txt $(RELEASE_ROUTE)/neighbours.txt $(RELEASE_ROUTE)/rerouted.txt
+	@cp $(RELEASE_EDIT)/eco_nets.txt $(RELEASE_ROUTE)/eco_nets.txt
+	@for pass in $(ECO_ROUTE_PASSES); do \
+	  if [ $$pass -ge $(ECO_NEIGHBOUR_PASS) ] && [ -s $(RELEASE_ROUTE)/neighbours.txt ]; then \
+	    sort -u $(RELEASE_ROUTE)/neighbours.txt > $(RELEASE_ROUTE)/rerouted.txt; \
+	    sort -u $(RELEASE_EDIT)/eco_nets.txt $(RELEASE_ROUTE)/rerouted.txt > $(RELEASE_ROUTE)/eco_nets.txt; \
+	  fi; \
+	  IN_DEF=$(RELEASE_EDIT)/rdec_patched.def ECO_NETS=$(RELEASE_EDIT)/eco_nets.txt \
+	  ECO_REROUTE=$(RELEASE_ROUTE)/rerouted.txt ECO_KEEPOUTS=$(RELEASE_ROUTE)/keepouts.txt \
+	  REPORT_DIR=$(RELEASE_ROUTE)/ OUT_DEF=$(RELEASE_ROUTE)/rdec_routed.def \
+	    $(BE_OPENROAD) $(FLOW_DIR)/eco_route_held.tcl > $(LOG_DIR)/release_route_$$pass.log 2>&1 || \
+	    { tail -20 $(LOG_DIR)/release_route_$$pass.log; exit 1; }; \
+	  $(PYTHON) $(FLOW_DIR)/eco_splice.py splice --patched $(RELEASE_EDIT)/rdec_patched.def \
+	    --routed $(RELEASE_ROUTE)/rdec_routed.def --nets $(RELEASE_ROUTE)/eco_nets.txt \
+	    --out $(RELEASE_ROUTE)/rdec_spliced.def > $(LOG_DIR)/release_splice_$$pass.log 2>&1 || \
+	    { tail -20 $(LOG_DIR)/release_splice_$$pass.log; exit 1; }; \
+	  if IN_DEF=$(RELEASE_ROUTE)/rdec_spliced.def ECO_MARKS=$(RELEASE_EDIT)/eco_marks.txt \
+	    ECO_NETS=$(RELEASE_ROUTE)/eco_nets.txt ECO_KEEPOUTS=$(RELEASE_ROUTE)/keepouts.txt \
+	    ECO_NEIGHBOURS=$(RELEASE_ROUTE)/neighbours.txt \
+	    REPORT_DIR=$(RELEASE_ROUTE)/ OUT_ODB=$@ OUT_DEF=$(RELEASE_ROUTE)/rdec_written.def \
+	    $(BE_OPENROAD) $(FLOW_DIR)/eco_database.tcl > $(LOG_DIR)/release_database_$$pass.log 2>&1; then \
+	    echo "release_route: pass $$pass clean, $$(wc -l < $(RELEASE_ROUTE)/eco_nets.txt) nets routed"; break; \
+	  fi; \
+	  rm -f $@; \
+	  grep -h '^Error' $(LOG_DIR)/release_database_$$pass.log; \
+	  [ $$pass != $(lastword $(ECO_ROUTE_PASSES)) ] || exit 1; \
+	done
+	$(call run_stage,release_compare,\
+	  $(PYTHON) $(FLOW_DIR)/eco_splice.py compare --patched $(RELEASE_EDIT)/rdec_patched.def \
+	    --final $(RELEASE_ROUTE)/rdec_written.def --nets $(RELEASE_ROUTE)/eco_nets.txt \
+	    --spliced $(RELEASE_ROUTE)/rdec_spliced.def)
+
+$(RELEASE_DIR)/final/inputs.sha: $(RELEASE_ECO_ODB) FORCE
+	$(call stamp,$(RELEASE_ECO_ODB) $(BE_COMMON) $(FLOW_DIR)/final.tcl,"")
+
+$(RELEASE_ODB) $(RELEASE_DEF) $(RELEASE_V) &: $(RELEASE_DIR)/final/inputs.sha
+	@mkdir -p $(RELEASE_DIR)/final
+	$(call run_stage,release_final,\
+	  CORNERS="ss ff" IN_ODB=$(RELEASE_ECO_ODB) OUT_ODB=$(RELEASE_ODB) OUT_DEF=$(RELEASE_DEF) \
+	  OUT_NETLIST=$(RELEASE_V) REPORT_DIR=$(RELEASE_DIR)/final/ \
+	    $(BE_OPENROAD) $(FLOW_DIR)/final.tcl)
+
+$(RELEASE_GDS): $(RELEASE_DEF) $(FLOW_DIR)/gds.py
+	$(call run_stage,release_gds,\
+	  $(KLAYOUT_PYTHON) $(FLOW_DIR)/gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --def $(RELEASE_DEF) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	    --gds $(GDS_LIBS) --top rdec --allow-empty 'fake.*' --out $@)
+
+# The base that the release was built on is release 1.1's
+release-digest: $(BASE_ODB) $(RELEASE_ODB)
+	$(ODB_PYTHON) scripts/base_digest.py $(BASE_ODB) --expect eco/base_1_1.sha256
+	$(ODB_PYTHON) scripts/base_digest.py $(RELEASE_ODB) --expect eco/base_1_1.sha256
+
+# Registers that the change list rewires, before and after, each on its own
+# database's extracted parasitics
+release-paths: $(RELEASE_ODB)
+	CORNERS="ss ff" IN_ODB=$(BASE_ODB) IN_SPEF=$(BASE_FINAL)/rdec_final.spef ECO_CHANGES=$(RELEASE_CHANGES) \
+	  OUT_REPORT=$(RELEASE_DIR)/paths_base.txt $(BE_OPENROAD) $(FLOW_DIR)/eco_paths.tcl
+	CORNERS="ss ff" IN_ODB=$(RELEASE_ODB) IN_SPEF=$(RELEASE_DIR)/final/rdec_final.spef ECO_CHANGES=$(RELEASE_CHANGES) \
+	  OUT_REPORT=$(RELEASE_DIR)/paths_release.txt $(BE_OPENROAD) $(FLOW_DIR)/eco_paths.tcl

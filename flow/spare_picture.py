@@ -3,16 +3,31 @@
 # Layout picture with the spare groups marked
 # ----------------------------------------------------------------------------
 
+import argparse
+import re
 import struct
-import sys
 import zlib
 
 import odb
 
 import spare_plan as spare
 
-in_odb, out_png = sys.argv[1], sys.argv[2]
+parser = argparse.ArgumentParser()
+parser.add_argument("database")
+parser.add_argument("png")
+parser.add_argument("--used", action="append", default=[], metavar="CHANGES",
+                    help="change list whose spares are marked as used")
+args = parser.parse_args()
+in_odb, out_png = args.database, args.png
 SCALE = 4
+
+# Spares that a change list connects
+used = set()
+for changes in args.used:
+    for line in open(changes):
+        match = re.match(r"^connect\s+(spare_g\d\d_\w+)/", line)
+        if match:
+            used.add(match.group(1))
 
 db = odb.dbDatabase.create()
 odb.read_db(db, in_odb)
@@ -26,6 +41,7 @@ BACKGROUND = (16, 16, 24)
 MACRO      = (70, 110, 170)
 LOGIC      = (150, 150, 150)
 SPARE      = (255, 40, 40)
+USED       = (40, 255, 255)
 GROUP      = (255, 220, 0)
 
 pixels = [[BACKGROUND] * width for _ in range(height)]
@@ -67,15 +83,19 @@ for inst in block.getInsts():
     if master.isBlock():
         fill(inst.getBBox(), MACRO)
     elif match:
-        groups.setdefault(int(match.group(1)), []).append(inst.getBBox())
+        groups.setdefault(int(match.group(1)), []).append((inst.getBBox(), inst.getName() in used))
     elif master.getType() == "CORE":
         fill(inst.getBBox(), LOGIC)
 
-# Each group: its cells in red inside a yellow frame 3 um out
-for boxes in groups.values():
-    for box in boxes:
+# Each group: its cells in red inside a yellow frame 3 um out, used spares
+# in cyan and drawn 1 um larger so that they show at this scale
+for cells in groups.values():
+    for box, taken in cells:
         fill(box, SPARE)
-    frame = [pixel_box(box, 3 * SCALE) for box in boxes]
+    for box, taken in cells:
+        if taken:
+            fill(box, USED, SCALE)
+    frame = [pixel_box(box, 3 * SCALE) for box, _ in cells]
     outline(min(f[0] for f in frame), min(f[1] for f in frame),
             max(f[2] for f in frame), max(f[3] for f in frame), GROUP)
 
@@ -95,4 +115,4 @@ with open(out_png, "wb") as handle:
     handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
     handle.write(chunk(b"IDAT", zlib.compress(raw, 9)))
     handle.write(chunk(b"IEND", b""))
-print(f"spare_picture: {len(groups)} groups marked in {out_png} ({width} x {height})")
+print(f"spare_picture: {len(groups)} groups and {len(used)} used spares marked in {out_png} ({width} x {height})")

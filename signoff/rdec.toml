@@ -8,8 +8,22 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/synth/rdec_synth.v"
-odb   = "build/flow/final/rdec_final.odb"
-gds   = "build/flow/final/rdec_final.gds"
+odb   = "build/release/final/rdec_final.odb"
+gds   = "build/release/final/rdec_final.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen base layers of release 1.1
+# ----------------------------------------------------------------------------
+
+# Release 1.2 changes the function in metal on release 1.1's spare cells,
+# so the logic differs and is not kept. The cells, fill, clock tree, pins and
+# outline of release 1.1's final database stay as built, and the ECO routes
+# its nets on M1 to M4 alone, so the masks from V4 up are held as well.
+[frozen]
+start  = "build/base/rdec-1.1/build/flow/final/rdec_final.odb"
+keep   = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["V0", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "release 1.2 is a metal-only change on release 1.1's base layers"
 
 # ----------------------------------------------------------------------------
 # Committed views
@@ -17,23 +31,23 @@ gds   = "build/flow/final/rdec_final.gds"
 
 [[rebuilt]]
 committed = "views/rdec.lef"
-built     = "build/flow/views/rdec.lef"
+built     = "build/release/views/rdec.lef"
 
 [[rebuilt]]
 committed = "views/rdec_ss.lib"
-built     = "build/flow/views/rdec_ss.lib"
+built     = "build/release/views/rdec_ss.lib"
 
 [[rebuilt]]
 committed = "views/rdec_ss_min.lib"
-built     = "build/flow/views/rdec_ss_min.lib"
+built     = "build/release/views/rdec_ss_min.lib"
 
 [[rebuilt]]
 committed = "views/rdec_ff.lib"
-built     = "build/flow/views/rdec_ff.lib"
+built     = "build/release/views/rdec_ff.lib"
 
 [[rebuilt]]
 committed = "views/rdec_ff_min.lib"
-built     = "build/flow/views/rdec_ff_min.lib"
+built     = "build/release/views/rdec_ff_min.lib"
 
 # ----------------------------------------------------------------------------
 # Faults

@@ -18,6 +18,6 @@ gds   = "build/eco_rehearsal/rdec_eco.gds"
 # The change joins spare inverters to signal nets in metal. Every cell, fill
 # cell and clock tree cell of the released database must stay where it is.
 [frozen]
-start  = "build/flow/final/rdec_final.odb"
+start  = "build/base/rdec-1.1/build/flow/final/rdec_final.odb"
 keep   = ["logic", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 reason = "a metal-only change on the spare cells of the released database"
