@@ -247,7 +247,7 @@ After cfg_rst_n the registers hold their defaults (iteration limit 20, both
 offsets 1, early stop on, default partition table) and CTRL.enable is 0.
 Software configures the block in this order:
 
-1. Read ID and check 0x52444543.
+1. Read ID and check 0x52444543, and read REVISION (section 4.3).
 2. Write ITER_LIMIT and OFFSET if the defaults do not suit.
 3. Write PARTITION[0] to PARTITION[63] if a table other than the default is
    used.
@@ -280,7 +280,25 @@ sequence is used for any change that must take effect at a known frame.
 Every frame ends with a status beat that gives its iterations, convergence,
 tag, error code, n_lt and stall count. The counters FRAMES, ERRORS and
 DISCARDED give the totals since the last cfg_rst_n, and STATUS shows whether a
-frame is open and whether the core is in reset. A rising DISCARDED count means
+frame is open and whether the core is in reset.
+
+ERRORS counts differently by release, and REVISION tells the releases apart.
+Software reads REVISION once after cfg_rst_n and keeps the rule that it gives,
+as listed below.
+
+=========  ===========  ======================================================
+Release    REVISION     ERRORS counts
+=========  ===========  ======================================================
+1.0, 1.1   0 (unmapped) status beats with codes 1 to 5, the abort beat after
+                        every core_rst_n reset included
+1.2        0x0000_0102  status beats with codes 1 to 4. The abort beat counts
+                        in FRAMES only.
+=========  ===========  ======================================================
+
+With release 1.2, ERRORS / FRAMES is the share of frames lost to input errors
+and capacity, apart from the abort beats, whose number is that of the core
+resets. On releases 1.0 and 1.1 software subtracts its own count of core
+resets from ERRORS to get the same figure. A rising DISCARDED count means
 that the source sends beats outside frames, or frames whose length does not
 match n_lt.
 

@@ -957,12 +957,28 @@ skew at SS after the tree stage and 62.4 ps routed.
 In run R6, with the 60 spare flops among the core_clk sinks, the routed tree
 reads 289.8 / 58.2 ps at SS, 224.6 / 46.7 ps at TT and 191.9 / 44.1 ps at
 FF, and cfg_clk 291.8 / 11.4 ps at SS. Over the registers alone core_clk's
-skew is 43.2 ps at SS. The rest comes from posterior bank 0, whose clock
-buffer hangs on the net above the leaf buffer nearest to it, as the rule
-above says. That leaf buffer is now driven from tree level 5, so the bank is
-clocked one level early, 15.0 ps before the earliest flop. The limit is met
-and the 50 ps target is missed by 8.2 ps. A rule that picks the net by
-arrival instead of distance would remove it.
+skew is 43.2 ps at SS. The rest comes from posterior bank 0, whose two clock
+buffers (write and read clock) hang on a level-5 net, so the bank is clocked
+one level early, 15.0 ps before the earliest flop. The limit is met and the
+50 ps target is missed by 8.2 ps. The tree stage hangs each macro buffer on
+the net above the nearest leaf buffer, and takes a net as a leaf net when an
+input on it is neither a buffer nor a clock gate. The tree builder's load
+inverters (``clkload*``, output open) sit on twelve level-6 nets, so such a
+net passes for a leaf net, and bank 0's nearest "leaf buffer" was the level-6
+branch buffer beside it. A rule that skips those inverters would hang bank 0
+one level lower.
+
+No metal-only change of release 1.2 can fix this. Moving both buffer inputs
+to the level-6 net beside them (routed and extracted in a trial on R6) gives
+43.2 / 32.7 / 32.7 ps of skew at SS, TT and FF, but bank 0's clock then
+arrives about 15 ps later at FF, and hold at FF fails by 7.1 ps on 50 of its
+write data and address pins. To bring the skew under 50 ps, the bank must
+move at least 8.2 ps at SS, which costs 4.9 to 6.0 ps of hold at FF and
+leaves the write port under the 8 ps hold margin of section 11.5 even in the
+ideal case. Delaying those pins needs cells, and the five spare groups
+within 27 um of the bank hold too few. The fix is left for a release that
+may change cells, where hold repair sizes the write port against the later
+clock.
 
 In run R4 four padding buffers left the cfg_clk mean arrival 7.6 ps after that
 of core_clk at SS, at the tree stage. The mean arrivals over the register
@@ -1347,9 +1363,11 @@ B1. The backpressure run now writes every RW register and all 64 partition
 entries and reads each back with the read accepted at the same cfg_clk edge as
 the write and one edge later, which catches it.
 
-Six faults special to this design are planted by the sign-off tool's faults
+Ten faults special to this design are planted by the sign-off tool's faults
 check, each in a copy of the project, and each must turn a passing check into
-a failing one. They are listed below with what catches them.
+a failing one. They are listed below with what catches them. The last four
+cover the lines that release 1.2 changed (section 14), since the mutants
+check draws its mutants at random over the whole RTL.
 
 ==========================  ==================================================  =====================
 Fault (``tests/faults/``)   What it breaks                                      Caught by
@@ -1360,6 +1378,11 @@ abort_beat                  no aborted status beat after a core reset           
 model_stop_zero             the model's stop rule ignores zero posteriors       model self-test
 code_table_edit             one shift of the RTL code table edited by hand      code table check
 fanout_buffers              the fan-out script stops at the first buffer        own checks' bad inputs
+abort_errors                the abort beat counted in ERRORS again              bench, core_reset run
+revision_value              REVISION reads 0x0000_0103                          bench, backpressure run
+revision_address            REVISION decoded at 0x024                           bench, backpressure run
+abort_next_error            error frames after a core reset left out of ERRORS  bench, core_reset run
+                            until the next decoded frame
 ==========================  ==================================================  =====================
 
 The discard_marker and abort_beat faults already fail every bench run at the
@@ -1373,3 +1396,74 @@ case for an LLR of -32 therefore cannot fail on the first limit alone.
 
 Gate-level simulation runs in the sign-off tool's gatesim check on the
 synthesized and the final netlist.
+
+14. Releases
+============
+
+The block is maintained in releases, each a commit with its sign-off run.
+They are listed below.
+
+=======  =======  =======  ==================================================
+Release  Commit   Run      Change
+=======  =======  =======  ==================================================
+1.0      f845765  R5       first release
+1.1      1fdbf51  R6       720 spare cells in the base layers (section 11.7)
+                           and a metal-only ECO stage; function unchanged
+1.2      (README) R7       ERRORS without the abort beat and a REVISION
+                           register, in metal on release 1.1's spares
+=======  =======  =======  ==================================================
+
+14.1 Release 1.2 function
+-------------------------
+
+After every core_rst_n reset the block sends the abort beat (error code 5),
+and up to release 1.1 ERRORS counted it as it counts a failed frame, so a
+core reset read as a decode failure (design review, DR-20). From release 1.2
+ERRORS counts status beats with codes 1 to 4 only. The abort beat still
+counts in FRAMES. Codes 1 to 4 come only in a frame's status beat and code 5
+only in the abort beat, so the RTL counts a beat with a nonzero code that is
+not the abort beat. A read-only register REVISION at 0x020 reads 0x0000_0102
+([15:8] major 1, [7:0] minor 2). Releases 1.0 and 1.1 read 0 at that
+address, which lets software tell the counting rules apart. The Interface
+specification, sections 5.2, 5.3, 6 and 7.2, gives the outcome at the ports,
+and the Integration notes, section 4.3, what software reads.
+
+14.2 Release 1.2 in metal
+-------------------------
+
+Release 1.2 keeps release 1.1's base layers. ``make base`` builds release
+1.1 from its own commit (1fdbf51) in ``build/base/rdec-1.1``, with that
+commit's RTL, scripts and Makefile, so that later changes to this tree
+cannot reach it. A digest of the instances, masters, places, orientations
+and fill of that database (``scripts/base_digest.py``) must equal the one of
+run R6, which ``eco/base_1_1.sha256`` holds.
+
+The equivalence check of ``signoff/rdec_base_diff.toml`` compares release
+1.1's final database with the synthesized netlist of release 1.2's RTL, and
+finds three registers whose next state differs: u_output.error_toggle,
+u_cfg.s_cfg_rdata[1] and u_cfg.s_cfg_rdata[8]. The change list
+``eco/release_1_2.txt`` rebuilds their next states from release 1.1's nets
+and eight spares, as listed below. No cell is added, removed, moved or
+resized.
+
+=============================  ======  ==========================================
+Term                           Group   Spares
+=============================  ======  ==========================================
+abort beat kept out of the     57      inv0, nand2
+ERRORS toggle
+REVISION address decode        19      nor2, oa211, and2, nand2
+(word 0x008)
+REVISION value in read data    21      and2 (bit 1), ao21 (bit 8)
+bits 1 and 8
+=============================  ======  ==========================================
+
+The ECO stage (``make release``) applies the list to release 1.1's final
+database and routes only the nets that it touched, in a session read from
+the DEF in which every other net is held as fixed special wiring. The new
+wires are spliced into the patched DEF, from which the release database is
+read. The touched nets are routed on M2 to M4, so the masks from V4 up, and
+V0, stay as release 1.1 made them. The router checks no corner spacing
+against the held wires, so each pass is checked again with every wire an
+ordinary one, and the places of its markers become keep-outs for the next
+pass. From the fourth pass on, the held nets that a marker names are routed
+again as well.
