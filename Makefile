@@ -52,7 +52,7 @@ check: model-check bench ci-flow early
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-signoff: release views release-digest
+signoff: synth release views release-digest
 	signoff run signoff/rdec.toml -j 8 $(SIGNOFF_ARGS)
 	$(MAKE) own-checks
 
