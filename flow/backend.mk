@@ -402,7 +402,7 @@ $(RELEASE_ECO_ODB): $(RELEASE_ROUTE)/inputs.sha
 $(RELEASE_DIR)/final/inputs.sha: $(RELEASE_ECO_ODB) FORCE
 	$(call stamp,$(RELEASE_ECO_ODB) $(BE_COMMON) $(FLOW_DIR)/final.tcl,"")
 
-$(RELEASE_ODB) $(RELEASE_DEF) $(RELEASE_V) &: $(RELEASE_DIR)/final/inputs.sha
+$(RELEASE_ODB) $(RELEASE_DEF) $(RELEASE_V) &: $(RELEASE_DIR)/final/inputs.sha | $(SS_LIBS) $(FF_LIBS)
 	@mkdir -p $(RELEASE_DIR)/final
 	$(call run_stage,release_final,\
 	  CORNERS="ss ff" IN_ODB=$(RELEASE_ECO_ODB) OUT_ODB=$(RELEASE_ODB) OUT_DEF=$(RELEASE_DEF) \
@@ -422,7 +422,7 @@ release-digest: $(BASE_ODB) $(RELEASE_ODB)
 
 # Registers that the change list rewires, before and after, each on its own
 # database's extracted parasitics
-release-paths: $(RELEASE_ODB)
+release-paths: $(RELEASE_ODB) | $(SS_LIBS) $(FF_LIBS)
 	CORNERS="ss ff" IN_ODB=$(BASE_ODB) IN_SPEF=$(BASE_FINAL)/rdec_final.spef ECO_CHANGES=$(RELEASE_CHANGES) \
 	  OUT_REPORT=$(RELEASE_DIR)/paths_base.txt $(BE_OPENROAD) $(FLOW_DIR)/eco_paths.tcl
 	CORNERS="ss ff" IN_ODB=$(RELEASE_ODB) IN_SPEF=$(RELEASE_DIR)/final/rdec_final.spef ECO_CHANGES=$(RELEASE_CHANGES) \
