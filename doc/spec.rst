@@ -1465,5 +1465,6 @@ read. The touched nets are routed on M2 to M4, so the masks from V4 up, and
 V0, stay as release 1.1 made them. The router checks no corner spacing
 against the held wires, so each pass is checked again with every wire an
 ordinary one, and the places of its markers become keep-outs for the next
-pass. From the fourth pass on, the held nets that a marker names are routed
-again as well.
+pass, of at most eight. Routing the held nets that the markers name again as
+well was tried on R6's base and gave 72 markers in place of 12, so it is not
+used.

@@ -337,8 +337,7 @@ export ECO_TOP_LAYER    := M4
 # A keep-out is a router marker's box, grown by ECO_KEEPOUT_MARGIN (nm) on
 # each side. One M2 track (36 nm) blocked a spare's pin access.
 export ECO_KEEPOUT_MARGIN := 0
-ECO_ROUTE_PASSES   := 1 2 3 4 5 6
-ECO_NEIGHBOUR_PASS := 4
+ECO_ROUTE_PASSES   := 1 2 3 4 5 6 7 8
 
 .PHONY: release release-digest release-paths
 
@@ -358,37 +357,31 @@ $(RELEASE_EDIT)/rdec_patched.def $(RELEASE_EDIT)/eco_nets.txt $(RELEASE_EDIT)/ec
 $(RELEASE_ROUTE)/inputs.sha: $(RELEASE_EDIT)/rdec_patched.def FORCE
 	$(call stamp,$(RELEASE_EDIT)/rdec_patched.def $(RELEASE_EDIT)/eco_nets.txt $(RELEASE_EDIT)/eco_marks.txt \
 	  $(FLOW_DIR)/eco_route_held.tcl $(FLOW_DIR)/eco_splice.py $(FLOW_DIR)/eco_database.tcl,\
-	  "$(ECO_BOTTOM_LAYER) $(ECO_TOP_LAYER) $(DRT_END_ITER) $(ECO_KEEPOUT_MARGIN) $(ECO_ROUTE_PASSES) $(ECO_NEIGHBOUR_PASS)")
+	  "$(ECO_BOTTOM_LAYER) $(ECO_TOP_LAYER) $(DRT_END_ITER) $(ECO_KEEPOUT_MARGIN) $(ECO_ROUTE_PASSES)")
 
 # The router sees no corner spacing to the held wires. eco_database.tcl
 # checks the touched nets again with every wire an ordinary one, and writes
-# each marker's place as a keep-out for the next pass. From pass
-# ECO_NEIGHBOUR_PASS on, the held nets that those markers name are routed
-# again as well, and they count among the nets that the change reroutes.
+# each marker's place as a keep-out for the next pass. Routing the held nets
+# that the markers name again as well was tried and gave 72 markers in place
+# of 12, so only keep-outs are used.
 $(RELEASE_ECO_ODB): $(RELEASE_ROUTE)/inputs.sha
 	@mkdir -p $(RELEASE_ROUTE) $(LOG_DIR)
-	@rm -f $(RELEASE_ROUTE)/keepouts.txt $(RELEASE_ROUTE)/neighbours.txt $(RELEASE_ROUTE)/rerouted.txt
-	@cp $(RELEASE_EDIT)/eco_nets.txt $(RELEASE_ROUTE)/eco_nets.txt
+	@rm -f $(RELEASE_ROUTE)/keepouts.txt
 	@for pass in $(ECO_ROUTE_PASSES); do \
-	  if [ $$pass -ge $(ECO_NEIGHBOUR_PASS) ] && [ -s $(RELEASE_ROUTE)/neighbours.txt ]; then \
-	    sort -u $(RELEASE_ROUTE)/neighbours.txt > $(RELEASE_ROUTE)/rerouted.txt; \
-	    sort -u $(RELEASE_EDIT)/eco_nets.txt $(RELEASE_ROUTE)/rerouted.txt > $(RELEASE_ROUTE)/eco_nets.txt; \
-	  fi; \
 	  IN_DEF=$(RELEASE_EDIT)/rdec_patched.def ECO_NETS=$(RELEASE_EDIT)/eco_nets.txt \
-	  ECO_REROUTE=$(RELEASE_ROUTE)/rerouted.txt ECO_KEEPOUTS=$(RELEASE_ROUTE)/keepouts.txt \
+	  ECO_KEEPOUTS=$(RELEASE_ROUTE)/keepouts.txt \
 	  REPORT_DIR=$(RELEASE_ROUTE)/ OUT_DEF=$(RELEASE_ROUTE)/rdec_routed.def \
 	    $(BE_OPENROAD) $(FLOW_DIR)/eco_route_held.tcl > $(LOG_DIR)/release_route_$$pass.log 2>&1 || \
 	    { tail -20 $(LOG_DIR)/release_route_$$pass.log; exit 1; }; \
 	  $(PYTHON) $(FLOW_DIR)/eco_splice.py splice --patched $(RELEASE_EDIT)/rdec_patched.def \
-	    --routed $(RELEASE_ROUTE)/rdec_routed.def --nets $(RELEASE_ROUTE)/eco_nets.txt \
+	    --routed $(RELEASE_ROUTE)/rdec_routed.def --nets $(RELEASE_EDIT)/eco_nets.txt \
 	    --out $(RELEASE_ROUTE)/rdec_spliced.def > $(LOG_DIR)/release_splice_$$pass.log 2>&1 || \
 	    { tail -20 $(LOG_DIR)/release_splice_$$pass.log; exit 1; }; \
 	  if IN_DEF=$(RELEASE_ROUTE)/rdec_spliced.def ECO_MARKS=$(RELEASE_EDIT)/eco_marks.txt \
-	    ECO_NETS=$(RELEASE_ROUTE)/eco_nets.txt ECO_KEEPOUTS=$(RELEASE_ROUTE)/keepouts.txt \
-	    ECO_NEIGHBOURS=$(RELEASE_ROUTE)/neighbours.txt \
+	    ECO_NETS=$(RELEASE_EDIT)/eco_nets.txt ECO_KEEPOUTS=$(RELEASE_ROUTE)/keepouts.txt \
 	    REPORT_DIR=$(RELEASE_ROUTE)/ OUT_ODB=$@ OUT_DEF=$(RELEASE_ROUTE)/rdec_written.def \
 	    $(BE_OPENROAD) $(FLOW_DIR)/eco_database.tcl > $(LOG_DIR)/release_database_$$pass.log 2>&1; then \
-	    echo "release_route: pass $$pass clean, $$(wc -l < $(RELEASE_ROUTE)/eco_nets.txt) nets routed"; break; \
+	    echo "release_route: pass $$pass clean"; break; \
 	  fi; \
 	  rm -f $@; \
 	  grep -h '^Error' $(LOG_DIR)/release_database_$$pass.log; \
@@ -396,7 +389,7 @@ $(RELEASE_ECO_ODB): $(RELEASE_ROUTE)/inputs.sha
 	done
 	$(call run_stage,release_compare,\
 	  $(PYTHON) $(FLOW_DIR)/eco_splice.py compare --patched $(RELEASE_EDIT)/rdec_patched.def \
-	    --final $(RELEASE_ROUTE)/rdec_written.def --nets $(RELEASE_ROUTE)/eco_nets.txt \
+	    --final $(RELEASE_ROUTE)/rdec_written.def --nets $(RELEASE_EDIT)/eco_nets.txt \
 	    --spliced $(RELEASE_ROUTE)/rdec_spliced.def)
 
 $(RELEASE_DIR)/final/inputs.sha: $(RELEASE_ECO_ODB) FORCE

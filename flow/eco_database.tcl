@@ -62,8 +62,6 @@ if {[info exists ::env(ECO_NETS)]} {
     set margin [$block micronsToDbu 2.0]
     set markers 0
     set keepouts {}
-    set neighbours [dict create]
-    set plain [lmap name $touched {string map {\\ {}} $name}]
     set decoder [odb::dbWireDecoder]
     foreach name $touched {
         set wire [[$block findNet $name] getWire]
@@ -91,15 +89,6 @@ if {[info exists ::env(ECO_NETS)]} {
         foreach {- sources x1 y1 x2 y2 layer} [regexp -all -inline $pattern [read $file]] {
             if {[string map {\\ {}} $name] in [string map {\\ {} net: {}} $sources]} {
                 puts "eco: $name: $layer ($x1 $y1) ($x2 $y2):$sources"
-                # Names keep their escapes; clock nets keep their wires
-                foreach source [regexp -all -inline {\S+} $sources] {
-                    if {[regexp {^net:(.+)$} $source -> other] && [string map {\\ {}} $other] ni $plain} {
-                        set net [$block findNet $other]
-                        if {$net ne "NULL" && [$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] eq "NULL"} {
-                            dict set neighbours $other 1
-                        }
-                    }
-                }
                 lappend keepouts [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] {$block micronsToDbu $value}]]
                 incr markers
             }
@@ -110,14 +99,6 @@ if {[info exists ::env(ECO_NETS)]} {
     if {$markers > 0 && [info exists ::env(ECO_KEEPOUTS)]} {
         set file [open $::env(ECO_KEEPOUTS) a]
         puts $file [join $keepouts \n]
-        close $file
-    }
-    # Held nets that a marker names, which a later pass may route again
-    if {$markers > 0 && [info exists ::env(ECO_NEIGHBOURS)]} {
-        set file [open $::env(ECO_NEIGHBOURS) a]
-        foreach other [dict keys $neighbours] {
-            puts $file $other
-        }
         close $file
     }
     if {$markers > 0} {

@@ -18,26 +18,6 @@ set file [open $::env(ECO_NETS)]
 set touched [split [string trim [read $file]] \n]
 close $file
 
-# Held nets that broke a rule against a touched net in an earlier pass are
-# routed again with the touched nets
-if {[info exists ::env(ECO_REROUTE)] && [file exists $::env(ECO_REROUTE)]} {
-    set file [open $::env(ECO_REROUTE)]
-    foreach name [lsort -unique [split [string trim [read $file]] \n]] {
-        set net [[ord::get_db_block] findNet $name]
-        if {$net eq "NULL"} {
-            error "eco: net $name to route again is not in the DEF"
-        }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        if {$name ni $touched} {
-            lappend touched $name
-        }
-    }
-    close $file
-    puts "eco: [llength $touched] nets to route with those of earlier passes"
-}
-
 # ----------------------------------------------------------------------------
 # Held nets
 # ----------------------------------------------------------------------------
