@@ -17,12 +17,13 @@ gds   = "build/release/final/rdec_final.gds"
 
 # Release 1.2 changes the function in metal on release 1.1's spare cells,
 # so the logic differs and is not kept. The cells, fill, clock tree, pins and
-# outline of release 1.1's final database stay as built, and the ECO routes
-# its nets on M1 to M4 alone, so the masks from V4 up are held as well.
+# outline of release 1.1's final database stay as built. The ECO routes its
+# nets on M2 to M4, and four of them lose their old M5 and M6 wiring, so the
+# masks from V6 up are held, with V0.
 [frozen]
 start  = "build/base/rdec-1.1/build/flow/final/rdec_final.odb"
 keep   = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["V0", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+layers = ["V0", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "release 1.2 is a metal-only change on release 1.1's base layers"
 
 # ----------------------------------------------------------------------------
