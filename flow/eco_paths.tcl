@@ -12,12 +12,18 @@ foreach corner $::corners {
     read_spef -corner $corner $::env(IN_SPEF)
 }
 
-# Endpoints: the D pins of the registers named in the change list's header
+# Endpoints: the D pins of the registers named in the change list's header.
+# Through pins: the inputs of existing cells that the list moves onto new
+# nets, which carry the changed paths before and after the change.
 set registers {}
+set through {}
 set file [open $::env(ECO_CHANGES)]
 while {[gets $file line] >= 0} {
     if {[regexp {^#\s+register\s+(\S+)} $line -> name]} {
         lappend registers $name
+    }
+    if {[regexp {^connect\s+(\S+)\s+\S+} $line -> pin_name] && ![string match spare_* $pin_name]} {
+        lappend through $pin_name
     }
 }
 close $file
@@ -51,6 +57,19 @@ foreach name $registers {
     puts $out [format "%-40s %12.1f %12.1f" $name $setup $hold]
     report_checks -to $pin -path_delay max -scenes ss -fields {slew cap fanout} -digits 1 >> $::env(OUT_REPORT).paths
     report_checks -to $pin -path_delay min -scenes ff -digits 1 >> $::env(OUT_REPORT).paths
+}
+puts $out ""
+puts $out [format "%-40s %12s %12s" "through pin" "setup SS ps" "hold FF ps"]
+foreach pin_name $through {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "eco_paths: no pin $pin_name"
+    }
+    set setup [get_property [lindex [find_timing_paths -through $pin -path_delay max -scenes ss] 0] slack]
+    set hold  [get_property [lindex [find_timing_paths -through $pin -path_delay min -scenes ff] 0] slack]
+    puts $out [format "%-40s %12.1f %12.1f" $pin_name $setup $hold]
+    report_checks -through $pin -path_delay max -scenes ss -fields {slew cap fanout} -digits 1 >> $::env(OUT_REPORT).paths
+    report_checks -through $pin -path_delay min -scenes ff -digits 1 >> $::env(OUT_REPORT).paths
 }
 close $out
 puts [exec cat $::env(OUT_REPORT)]
