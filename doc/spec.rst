@@ -1251,8 +1251,12 @@ legalization after the clock tree spread a group to 4.3 um. The final
 database of run R6 gives the same figures. Each kind reaches about as far,
 because every group holds every kind. The farthest logic cell is the port
 buffer of scan_out[14] in the north-east corner of the core, and the
-farthest at the spare stage are flops that global placement left over the
-message memories.
+farthest at the spare stage were flops that global placement left over the
+message memories. A cell whose centre lies on a macro has no legal place
+there, and the detailed placement moves it out, so the check leaves such
+cells out of the reach. A legal placement has none. On release 1.2's RTL
+the spare stage left 175 cells over the macros, one buffer 40.3 um from the
+nearest spare, which the check had failed before this rule.
 
 12. Sizes by module
 ===================

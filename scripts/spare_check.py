@@ -128,9 +128,21 @@ used = {inst_name for inst_name, _ in listed}
 # Spares and logic
 # ----------------------------------------------------------------------------
 
+# Global placement leaves some cells over the macros, where no legal place
+# exists and the detailed placement moves them out, so a cell whose centre
+# lies on a macro is left out of the reach. A legal placement has none.
+macro_boxes = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
+
+
+def on_macro(point):
+    return any(box.xMin() <= point[0] <= box.xMax() and box.yMin() <= point[1] <= box.yMax()
+               for box in macro_boxes)
+
+
 groups = {}
 logic_names = []
 logic_points = []
+over_macros = 0
 for inst in block.getInsts():
     name = inst.getName()
     master = inst.getMaster()
@@ -142,6 +154,9 @@ for inst in block.getInsts():
             continue
         groups.setdefault(int(match.group(1)), {})[match.group(2)] = inst
     elif master.getType() == "CORE":
+        if on_macro(centre(inst)):
+            over_macros += 1
+            continue
         logic_names.append(name)
         logic_points.append(centre(inst))
 
@@ -334,7 +349,7 @@ for kind in spare.KINDS:
 print("  by cell   " + ", ".join(f"{role} {distance:.1f}" for role, (distance, _) in reach_by_cell.items())
       + " um")
 print(f"  group radius {radius:.2f} um, bound {GROUP_RADIUS_UM:g} um, "
-      f"{len(logic)} logic cells, {len(used)} instances in change lists")
+      f"{len(logic)} logic cells ({over_macros} over macros left out), {len(used)} instances in change lists")
 
 # ----------------------------------------------------------------------------
 # Verdict
