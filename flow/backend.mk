@@ -392,13 +392,21 @@ $(RELEASE_ECO_ODB): $(RELEASE_ROUTE)/inputs.sha
 	    --final $(RELEASE_ROUTE)/rdec_written.def --nets $(RELEASE_EDIT)/eco_nets.txt \
 	    --spliced $(RELEASE_ROUTE)/rdec_spliced.def)
 
-$(RELEASE_DIR)/final/inputs.sha: $(RELEASE_ECO_ODB) FORCE
-	$(call stamp,$(RELEASE_ECO_ODB) $(BE_COMMON) $(FLOW_DIR)/final.tcl,"")
+# DEF carries no LOCKED status and makes the supply pins first, so both are
+# set back as the base has them
+RELEASE_RESTORED_ODB := $(RELEASE_ROUTE)/rdec_restored.odb
+
+$(RELEASE_RESTORED_ODB): $(RELEASE_ECO_ODB) $(BASE_ODB) $(FLOW_DIR)/eco_restore.py
+	$(call run_stage,release_restore,\
+	  $(ODB_PYTHON) $(FLOW_DIR)/eco_restore.py $(BASE_ODB) $(RELEASE_ECO_ODB) $@)
+
+$(RELEASE_DIR)/final/inputs.sha: $(RELEASE_RESTORED_ODB) FORCE
+	$(call stamp,$(RELEASE_RESTORED_ODB) $(BE_COMMON) $(FLOW_DIR)/final.tcl,"")
 
 $(RELEASE_ODB) $(RELEASE_DEF) $(RELEASE_V) &: $(RELEASE_DIR)/final/inputs.sha | $(SS_LIBS) $(FF_LIBS)
 	@mkdir -p $(RELEASE_DIR)/final
 	$(call run_stage,release_final,\
-	  CORNERS="ss ff" IN_ODB=$(RELEASE_ECO_ODB) OUT_ODB=$(RELEASE_ODB) OUT_DEF=$(RELEASE_DEF) \
+	  CORNERS="ss ff" IN_ODB=$(RELEASE_RESTORED_ODB) OUT_ODB=$(RELEASE_ODB) OUT_DEF=$(RELEASE_DEF) \
 	  OUT_NETLIST=$(RELEASE_V) REPORT_DIR=$(RELEASE_DIR)/final/ \
 	    $(BE_OPENROAD) $(FLOW_DIR)/final.tcl)
 
