@@ -286,14 +286,14 @@ ERRORS counts differently by release, and REVISION tells the releases apart.
 Software reads REVISION once after cfg_rst_n and keeps the rule that it gives,
 as listed below.
 
-=========  ===========  ======================================================
-Release    REVISION     ERRORS counts
-=========  ===========  ======================================================
-1.0, 1.1   0 (unmapped) status beats with codes 1 to 5, the abort beat after
-                        every core_rst_n reset included
-1.2        0x0000_0102  status beats with codes 1 to 4. The abort beat counts
-                        in FRAMES only.
-=========  ===========  ======================================================
+=========  =============  ======================================================
+Release    REVISION       ERRORS counts
+=========  =============  ======================================================
+1.0, 1.1   0 (unmapped)   status beats with codes 1 to 5, the abort beat after
+                          every core_rst_n reset included
+1.2        0x0000_0102    status beats with codes 1 to 4. The abort beat counts
+                          in FRAMES only.
+=========  =============  ======================================================
 
 With release 1.2, ERRORS / FRAMES is the share of frames lost to input errors
 and capacity, apart from the abort beats, whose number is that of the core
@@ -625,6 +625,25 @@ in the final database, as the spare check reports it. Every group holds the
 full mix, and the check passed on that database with every spare free: no
 spare lies more than 4.3 um from its group's median, and no logic cell lies
 more than 32.9 um from the nearest spare of each kind (the bound is 36 um).
+Release 1.2 uses eight spares of three groups, and the groups keep what is
+listed below. The other 57 groups keep the full mix.
+
+=====  ======================  ==============================================
+Group  Used by release 1.2     Left
+=====  ======================  ==============================================
+19     nor2, oa211, and2,      inv0, inv1, buf, xnor2, ao21, oa21, aoi22, dff
+       nand2
+21     and2, ao21              inv0, inv1, buf, nand2, nor2, xnor2, oa21,
+                               aoi22, oa211, dff
+57     inv0, nand2             inv1, buf, nor2, and2, xnor2, ao21, oa21,
+                               aoi22, oa211, dff
+=====  ======================  ==============================================
+
+With those eight spares off the free list, the spare check on release 1.2's
+final database still finds every logic cell within 32.9 um of a free
+inverter, 30.5 um of a free two-input gate, 31.2 um of a free complex gate
+and 30.4 um of a free flop (run R7), because the neighbouring groups keep
+the full mix.
 
 =====  ======  ======  =====  ======  ======  =====  ======  ======
 Group  x, um   y, um   Group  x, um   y, um   Group  x, um   y, um
@@ -651,69 +670,71 @@ Group  x, um   y, um   Group  x, um   y, um   Group  x, um   y, um
 19       16.3   137.0  39      195.3    46.3  59      216.1   131.3
 =====  ======  ======  =====  ======  ======  =====  ======  ======
 
-.. image:: ../runs/r6_spares.png
+.. image:: ../runs/r7_spares.png
 
-The picture shows the final database of run R6, with the logic in grey, the
-macros in blue, the spare cells in red and each group framed 3 um out in
-yellow.
+The picture shows the final database of run R7, with the logic in grey, the
+macros in blue, the spare cells in red, the spares that release 1.2 uses in
+cyan, and each group framed 3 um out in yellow.
 
 9.2 Metal-only changes
 ----------------------
 
-A change that uses the spares may touch the vias V1 to V6 and the metals M2
-to M7. The cells, their M1 pins and rails, the fill, the taps and every
-layer below stay as built, and so do the supply grid and the M7 supply pins.
-The clock tree stays as built too, because each spare flop is already one of
-its sinks. A spare's tie cell keeps driving the spares of its group that a
-change does not use.
-
-A change is written as a change list, one command a line, with names as the
+A change that uses the spares keeps the cells, their places, the fill, the
+taps, the supply grid and the clock tree as built, and changes wires and vias
+only. It is written as a change list, one command a line, with names as the
 routed netlist gives them::
 
-    connect  spare_g05_inv0/A    _040441_
-    connect  spare_g05_inv0/Y    eco_west_inverted
+    connect  spare_g57_inv0/A    _048087_
+    connect  spare_g57_inv0/Y    eco_error_counted
 
 Each line moves one pin onto a net, and a net that does not exist yet is
-created. A spare input leaves its tie net when it is connected. The ECO stage
-applies the list to the final database of a release, removes the wires of
-every net that it touched, routes those nets again incrementally, and writes
-the final database, the DEF, the netlist, the extracted timing and the GDS
-under ``build/eco_rehearsal``. It stops if any cell would be added, removed,
-moved or resized, if a touched net ends with other than one driver, or if a
-line of the list cannot be read. Its make targets are listed below.
+created. A spare input leaves its tie net when it is connected. The release
+stage (``make release``) applies the list to the final database of the base
+release and routes only the nets that it touched, in a session in which
+every other net is held as fixed wiring, so no other wire moves. It stops if
+any cell would be added, removed, moved or resized, if a touched net ends
+with other than one driver, or if a line cannot be read. Its make targets
+are listed below.
 
 ==========================  ============================================================
 Target                      What it does
 ==========================  ============================================================
-``spare-eco``               the change list ``ECO_CHANGES`` (default
-                            ``eco/rehearsal.txt``) on ``build/flow/final``, then
-                            the final database, extraction and GDS of the result
-``spare-eco-signoff``       ``spare-eco``, then the sign-off of the result with
-                            ``signoff/rdec_eco_rehearsal.toml``, whose frozen table
-                            holds the logic, base layers, clock tree, pins, pin order
-                            and outline to the start, and the spare check with the
-                            used spares off its free list
-``check-spares``            the spare check on the final database
+``base``                    release 1.1 from its own commit, in ``build/base/rdec-1.1``
+``release``                 the change list ``eco/release_1_2.txt`` on that base, the
+                            final database, extraction and GDS under
+                            ``build/release``
+``release-digest``          the base layers of the base and of the release against run
+                            R6's digest
+``release-paths``           timing of the changed registers and paths, before and after
+``check-spares``            the spare check on the release, with its used spares off
+                            the free list
 ==========================  ============================================================
 
-A real fix also needs its RTL change as a patch that the bench runs, and its
-own sign-off configuration with ``[frozen]`` naming the released database.
-The sign-off configuration of the rehearsal is the model for it.
+9.3 Release 1.2
+---------------
 
-The stage was rehearsed on the final database of run R6 (run E2). The
-change list ``eco/rehearsal.txt`` puts an inverter pair of spares between a
-flop and its functional load in the LLR window (west), check unit 0 (middle)
-and the output unit (east), which keeps the function. The sign-off of the
-result passed with the frozen logic, base layers, clock tree, pins, pin order
-and outline unchanged: no cell was added, removed, moved or resized. The
-frozen check counted 175 nets rerouted, against the 13 that the stage
-touched, because the router's repair passes also rewrite the wires of
-neighbouring nets, clock nets among them, so a change must expect new masks
-for V1 to M7 over a wider area than its own nets. The pairs cost 37 to 44 ps
-of setup at their loads, which had more than 700 ps.
+Release 1.2 is the first change made on the spares. A chip that carries
+release 1.1 re-makes these masks for it: M1 to M6 and V1 to V5. M1 to M4
+and V1 to V3 carry the new wires. M5, M6, V4 and V5 change only where four
+nets that gained a spare input lose their old upper wiring. V0, V6 to V9,
+M7 to M9 and every base layer stay as they are.
 
-The router can stop with DRT-1231 (a pin without an access point) on a pin of
-a net that the change did not touch, once its existing wires block the access.
+The LEF, the pins and the outline are those of releases 1.0 and 1.1, and the
+LEF that run R7 wrote equals the committed one byte for byte. The Liberty
+models of release 1.2 are in ``views/``. Against release 1.1's they moved by
+up to 1.2 ps on their arcs at SS and 0.6 ps at FF, and their area by 6.2 um2
+(18,315.9 um2), within the rebuilt check's tolerance of 1% or 0.5 ps, and
+were committed again from run R7.
+
+The rehearsal of the ECO stage on run R6 (run E2) used the earlier stage
+``make spare-eco`` (``flow/eco_spares.tcl``), which routes incrementally and
+let the router rewrite 175 nets for 13 touched. That stage stays for
+comparison, with its sign-off configuration
+``signoff/rdec_eco_rehearsal.toml``, and now starts from the base of
+``make base``.
+
+In that stage the router can stop with DRT-1231 (a pin without an access
+point) on a pin of a net that the change did not touch, once its existing wires block the access.
 The stage then stops and names the net, and the change list must reroute it as
 well with a line ``reroute NET``; the rehearsal needed one such line. Routing
 again in the same session is no remedy, since a failed route has already

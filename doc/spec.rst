@@ -1413,7 +1413,7 @@ Release  Commit   Run      Change
 1.0      f845765  R5       first release
 1.1      1fdbf51  R6       720 spare cells in the base layers (section 11.7)
                            and a metal-only ECO stage; function unchanged
-1.2      (README) R7       ERRORS without the abort beat and a REVISION
+1.2      389a3f7  R7       ERRORS without the abort beat and a REVISION
                            register, in metal on release 1.1's spares
 =======  =======  =======  ==================================================
 
@@ -1465,10 +1465,19 @@ The ECO stage (``make release``) applies the list to release 1.1's final
 database and routes only the nets that it touched, in a session read from
 the DEF in which every other net is held as fixed special wiring. The new
 wires are spliced into the patched DEF, from which the release database is
-read. The touched nets are routed on M2 to M4, so the masks from V4 up, and
-V0, stay as release 1.1 made them. The router checks no corner spacing
+read. The touched nets are routed on M2 to M4. Four existing nets that gain
+a spare input (_026149_, _026905_, _026906_ and _026910_) lose their old M5
+and M6 wiring when they are routed again, so the change alters M1 to M6 and
+V1 to V5, and the masks V0 and V6 to Pad stay as release 1.1 made them. The router checks no corner spacing
 against the held wires, so each pass is checked again with every wire an
 ordinary one, and the places of its markers become keep-outs for the next
 pass, of at most eight. Routing the held nets that the markers name again as
 well was tried on R6's base and gave 72 markers in place of 12, so it is not
 used.
+
+Run R7 signed off release 1.2 with ``--release``. The frozen check found no
+cell added, removed, resized or moved, 21 nets rerouted (the 21 that the
+change touches) and the masks V0 and V6 to Pad unchanged, and the timing,
+power and drop are those of release 1.1 (setup +44.4 ps at SS, hold +8.0 ps
+at FF, 118.05 mW, static drop 1.57%). The changed paths keep more than
+470 ps of setup at SS and 29.9 ps of hold at FF (record of run R7).

@@ -25,6 +25,9 @@ R5     f845765    release 1.0, PASS   +51.2    0      +8.0    0         0      1
 S1     98cdfa4    global route        +14.1    0      +3.2    0         n/a    18,589       `s1_spares.rst`
 R6     1fdbf51    release 1.1, PASS   +44.4    0      +8.0    0         0      18,448       `r6_release.rst`
 E2     1fdbf51    spare ECO, PASS     +44.4    0      +8.0    n/a       0      18,448       `e2_spare_eco.rst`
+B2     73922eb    RTL bench, 1.1 RTL  n/a      n/a    n/a     n/a       n/a    n/a          `r7_release.rst`
+E3     51fb91a    held ECO route      n/a      n/a    n/a     n/a       0      n/a          `r7_release.rst`
+R7     389a3f7    release 1.2, PASS   +44.4    0      +8.0    n/a       0      18,448       `r7_release.rst`
 =====  =========  ==================  =======  =====  ======  ========  =====  ===========  ==============
 
 (a) one global-routing estimate pass on the placed database, before any
@@ -61,3 +64,17 @@ worst of every mode and corner (FF).
 E2 is the metal-only ECO rehearsal on R6's final database, with its own
 sign-off configuration; it is not a release. Its slacks and area are the
 sign-off tool's.
+B2 ran release 1.2's bench on release 1.1's RTL, where five of its twelve
+runs failed as they must; on release 1.2's RTL all pass.
+E3 is the held ECO route on R6's final database with the rehearsal's change
+list (the development of ``flow/eco_route_held.tcl``): 13 nets rerouted for
+13 touched, every layer above M4 unchanged and the routing check clean after
+a second pass with keep-outs; timing was not run.
+R7 built release 1.1's base from its own commit (``make base``) in a clean
+clone at ed7b835, then release 1.2's ECO at 2ae987d and its final database
+and views at 389a3f7 in the same clone and build, and was signed off at
+389a3f7 with ``--record`` in that clone and with ``--release`` in a second
+clean clone on the same build, side by side; it is the release run of 1.2.
+Its slacks and area are the sign-off tool's, and its hold is the worst of
+every mode and corner (FF). Its overflow is not applicable, since only the
+change's nets were routed.

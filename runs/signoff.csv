@@ -12,9 +12,9 @@ rdec,max_delays_ns,1
 rdec,period_ns,1
 rdec,power_mw,118.047
 rdec,setup_slack_ns,0.044434
-rdec,synth_cells,68218
+rdec,synth_cells,68247
 rdec,timed_endpoints,85133
-rdec,wire_length_um,474518
+rdec,wire_length_um,474652
 rdec_eco_rehearsal,bench_loop_latency_cycles,11
 rdec_eco_rehearsal,bench_throughput_mbps,217.2
 rdec_eco_rehearsal,cell_area_um2,10286.8
