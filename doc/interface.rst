@@ -19,8 +19,8 @@ The clock, reset and test ports are listed below.
 ==========  =====  =====  ===========================================
 Port        Dir    Width  Description
 ==========  =====  =====  ===========================================
-core_clk    in     1      decoder clock, 1.0 GHz
-cfg_clk     in     1      configuration clock, core_clk / 2, 500 MHz
+core_clk    in     1      decoder clock, 1.0 or 1.1 GHz (grade)
+cfg_clk     in     1      configuration clock, core_clk / 2
 core_rst_n  in     1      core_clk domain reset, active low
 cfg_rst_n   in     1      cfg_clk domain reset, active low
 test_mode   in     1      1 in the capture and shift modes
@@ -306,10 +306,13 @@ by cfg_rst_n, and keep their values through a core_rst_n reset. An event is
 counted within two cfg_clk cycles of its transfer, and events during a
 cfg_rst_n reset are not counted.
 
-REVISION reads 0x0000_0102 for release 1.2 of the block. Releases 1.0 and
-1.1 have no register at 0x020 and read 0 there, and they count the abort beat
-in ERRORS as well. Software that needs to tell the two counting rules apart
-reads REVISION once, and takes a nonzero value as the rule above.
+REVISION reads 0x0000_0102 from release 1.2 on. The value names the
+revision of the function (register map and counting rules), not the layout
+or the speed grade, so release 2.0, which changes only those, reads
+0x0000_0102 as well, at either grade. Releases 1.0 and 1.1 have no register
+at 0x020 and read 0 there, and they count the abort beat in ERRORS as well.
+Software that needs to tell the two counting rules apart reads REVISION
+once, and takes a nonzero value as the rule above.
 
 PARTITION[e].mask is entry e of the partition table, with the boundary mask
 defined in the Specification, section 2.6. The reset values are the default

@@ -118,8 +118,25 @@ foreach port {core_clk cfg_clk} {
 # Macro clock pins onto the register tree
 # ----------------------------------------------------------------------------
 
+# A cell whose outputs drive nothing: the tree builder's dummy loads
+# (clkload*), inverters hung on a net to balance its delay
+proc dummy_load {inst} {
+    foreach out [$inst getITerms] {
+        if {![$out isOutputSignal]} continue
+        set net [$out getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Buffer nets of the tree below a net, through buffers only so that a macro
-# never lands behind a clock gate
+# never lands behind a clock gate. A leaf net drives flops; a dummy load
+# makes no leaf. In releases 1.1 and 1.2 dummy inverters made level-6 nets
+# pass for leaves, so posterior bank 0's macro clock buffers hung one level
+# above the flops' leaves and clocked the bank early, which set core_clk's
+# skew over registers and macro clock pins (58.2 ps at SS, run R7).
 proc tree_leaf_nets {root_name} {
     set leaves {}
     set queue [list [[ord::get_db_block] findNet $root_name]]
@@ -131,6 +148,7 @@ proc tree_leaf_nets {root_name} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             if {[string match ICG* [[$inst getMaster] getName]]} continue
+            if {[dummy_load $inst]} continue
             set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
             if {$cell ne "" && [get_property [lindex $cell 0] is_buffer]} {
                 foreach out [$inst getITerms] {

@@ -99,6 +99,13 @@ rows = int(round(height / plan.ROW_HEIGHT))
 below = rows - (rows - 4) % 8
 above = below + 8
 rows = below if height / plan.ROW_HEIGHT - below <= above - height / plan.ROW_HEIGHT else above
+rule_rows = rows
+# A kept outline: DIE_ROWS fixes the row count, and the rule's own count is
+# printed beside it
+if os.environ.get("DIE_ROWS"):
+    rows = int(os.environ["DIE_ROWS"])
+    if rows % 8 != 4:
+        raise SystemExit(f"die_size: DIE_ROWS {rows} is not 4 mod 8")
 core_h = rows * plan.ROW_HEIGHT
 die_h = core_h + 2 * margin
 die_w = round(aspect * die_h / plan.SITE_WIDTH) * plan.SITE_WIDTH
@@ -114,7 +121,9 @@ print(f"  macro hold buffers      {macro_hold:10.1f} um2")
 print(f"  shift hold buffers      {shift_hold:10.1f} um2")
 print(f"  macro area              {macro_area:10.1f} um2")
 print(f"  core area needed        {core_needed(core_w, core_h):10.1f} um2")
+print(f"  rows by the rule        {rule_rows:10d}")
 print(f"  core                    {core_w:10.3f} x {core_h:.3f} um ({rows} rows)")
+print(f"  utilization estimate    {100.0 * utilization * core_needed(core_w, core_h) / (core_w * core_h):10.1f} %")
 print(f"  die                     {die_w:10.3f} x {die_h:.3f} um, aspect {ratio:.4f}")
 
 if not 1.49 <= ratio <= 1.51:

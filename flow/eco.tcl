@@ -57,7 +57,9 @@ close $out
 # Scan flops are kept from the repair commands, not from a swap of a flop
 # that is already placed
 proc vt_twin {master} {
-    if {![regsub {_ASAP7_75t_L$} [$master getName] {_ASAP7_75t_R} twin_name]} {
+    set name [$master getName]
+    if {![regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} twin_name] &&
+        ![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} twin_name]} {
         return ""
     }
     set twin [$::db findMaster $twin_name]

@@ -11,6 +11,11 @@ LIB_OUT      := $(FLOW_OUT)/lib
 LOG_DIR      := $(FLOW_OUT)/logs
 THREADS      := 8
 
+# Speed grade the layout is built for: core_clk period in ps (cfg_clk runs at
+# twice it). The constraints read it, and each sign-off configuration sets
+# its own grade.
+export RDEC_CORE_PS := 909
+
 OPENROAD     := openroad -no_init -no_splash -threads $(THREADS) -exit
 ODB_PYTHON   := openroad -python -no_splash -exit
 YOSYS        := yosys
@@ -60,15 +65,23 @@ ci-flow: $(SPARES_ODB)
 
 VT_MAP        := L
 VT_EXTRA      := R
+VT_FAST       := SL
 CELL_GROUPS   := AO_$(VT_MAP)VT_SS_nldm_211120 INVBUF_$(VT_MAP)VT_SS_nldm_220122 \
                  OA_$(VT_MAP)VT_SS_nldm_211120 SIMPLE_$(VT_MAP)VT_SS_nldm_211120
 EXTRA_GROUPS  := AO_$(VT_EXTRA)VT_SS_nldm_211120 INVBUF_$(VT_EXTRA)VT_SS_nldm_220122 \
                  OA_$(VT_EXTRA)VT_SS_nldm_211120 SIMPLE_$(VT_EXTRA)VT_SS_nldm_211120
 
+# Super-low-Vt cells are left to timing repair only: synthesis maps to low
+# Vt, and the repair and the ECO stage swap where the paths need it
+FAST_GROUPS   := AO_$(VT_FAST)VT_SS_nldm_211120 INVBUF_$(VT_FAST)VT_SS_nldm_220122 \
+                 OA_$(VT_FAST)VT_SS_nldm_211120 SIMPLE_$(VT_FAST)VT_SS_nldm_211120
+
 SEQ_LIB       := $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(VT_MAP)VT_SS_nldm_220123.lib
 SEQ_LIB_EXTRA := $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(VT_EXTRA)VT_SS_nldm_220123.lib
+SEQ_LIB_FAST  := $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(VT_FAST)VT_SS_nldm_220123.lib
 COMB_LIBS     := $(foreach g,$(CELL_GROUPS),$(LIB_OUT)/asap7sc7p5t_$(g).lib)
-EXTRA_LIBS    := $(foreach g,$(EXTRA_GROUPS),$(LIB_OUT)/asap7sc7p5t_$(g).lib)
+EXTRA_LIBS    := $(foreach g,$(EXTRA_GROUPS),$(LIB_OUT)/asap7sc7p5t_$(g).lib) \
+                 $(foreach g,$(FAST_GROUPS),$(LIB_OUT)/asap7sc7p5t_$(g).lib)
 
 MACROS        := fakeram7_256x256 fakeram_256x128 fakeregfile_64x64
 MACRO_LIB_FILES := $(foreach m,$(MACROS),$(KIT_LIB_DIR)/$(m).lib)
@@ -76,10 +89,11 @@ MACRO_LEF_FILES := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 
 export TECH_LEF    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS   := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(VT_MAP)_1x_220121a.lef \
-                      $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(VT_EXTRA)_1x_220121a.lef
+                      $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(VT_EXTRA)_1x_220121a.lef \
+                      $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(VT_FAST)_1x_220121a.lef
 export MACRO_LEFS  := $(MACRO_LEF_FILES)
 export MACRO_LIBS  := $(MACRO_LIB_FILES)
-export CELL_LIBS   := $(COMB_LIBS) $(SEQ_LIB) $(EXTRA_LIBS) $(SEQ_LIB_EXTRA)
+export CELL_LIBS   := $(COMB_LIBS) $(SEQ_LIB) $(EXTRA_LIBS) $(SEQ_LIB_EXTRA) $(SEQ_LIB_FAST)
 export SET_RC_TCL  := $(PLATFORM_DIR)/setRC.tcl
 export TRACKS_TCL  := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
@@ -129,7 +143,7 @@ export DONT_USE_CELLS := DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFLQN*_ASAP7_7
                   DFFASRHQNx1_ASAP7_75t_* DHL*_ASAP7_75t_* DLL*_ASAP7_75t_* \
                   *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* SDF*_ASAP7_75t_* ICG*_ASAP7_75t_*
 
-SYNTH_DELAY_PS  := 700
+SYNTH_DELAY_PS  := 640
 SYNTH_CARRY_MAP := +/choices/sklansky.v
 SYNTH_SETTINGS  := $(DONT_USE_CELLS) $(SYNTH_DELAY_PS) $(SYNTH_CARRY_MAP) $(VT_MAP)
 
@@ -165,12 +179,16 @@ export ROUTED_GROWTH    := 0.97
 export HOLD_BUFFERS     := 4
 export ASPECT           := 1.5
 export CORE_MARGIN_UM   := 2.16
+# The outline of releases 1.0 to 1.2 (231.66 x 154.44 um, 556 rows) is kept,
+# so the abstract and the chip's floorplan stay as they are; the rule above
+# is still printed and judged against it
+export DIE_ROWS         := 556
 export MACRO_HALO_UM    := 2.0
 
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/die_size.py \
                     $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/place_macros.py \
                     $(FLOW_DIR)/place_pins.py $(FLOW_DIR)/rdec_plan.py
-FLOORPLAN_SETTINGS = $(TARGET_UTIL) $(ROUTED_GROWTH) $(HOLD_BUFFERS) $(ASPECT) $(CORE_MARGIN_UM) \
+FLOORPLAN_SETTINGS = $(DIE_ROWS) $(TARGET_UTIL) $(ROUTED_GROWTH) $(HOLD_BUFFERS) $(ASPECT) $(CORE_MARGIN_UM) \
                      $(MACRO_HALO_UM) $(PDN_M7_WIDTH) $(PDN_M7_SPACING) $(PDN_M7_PITCH) $(PDN_M7_OFFSET)
 
 $(FLOW_OUT)/floorplan/inputs.sha: $(SYNTH_NETLIST) FORCE
@@ -224,7 +242,7 @@ export FUNC_SDC      := flow/sdc/rdec_func.sdc
 
 $(FLOW_OUT)/gplace/inputs.sha: $(SCAN_ODB) FORCE
 	$(call stamp,$(SCAN_ODB) $(FUNC_SDC) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/global_place.tcl \
-	  $(FLOW_DIR)/scan_stitch.py $(FLOW_DIR)/rdec_plan.py,"$(PLACE_DENSITY)")
+	  $(FLOW_DIR)/scan_stitch.py $(FLOW_DIR)/rdec_plan.py,"$(PLACE_DENSITY) $(RDEC_CORE_PS)")
 
 $(GPLACE_ODB): $(FLOW_OUT)/gplace/inputs.sha
 	@mkdir -p $(dir $@)
@@ -245,14 +263,14 @@ $(SPARES_ODB): $(FLOW_OUT)/spares/inputs.sha
 	$(call run_stage,spares,$(ODB_PYTHON) $(FLOW_DIR)/spares.py $(GPLACE_ODB) $@ $(dir $@)spare_groups.txt)
 
 $(FLOW_OUT)/repair/inputs.sha: $(SPARES_ODB) FORCE
-	$(call stamp,$(SPARES_ODB) $(FUNC_SDC) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/repair.tcl,"")
+	$(call stamp,$(SPARES_ODB) $(FUNC_SDC) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/repair.tcl,"$(RDEC_CORE_PS)")
 
 $(REPAIR_ODB): $(FLOW_OUT)/repair/inputs.sha
 	@mkdir -p $(dir $@)
 	$(call run_stage,repair,IN_ODB=$(SPARES_ODB) OUT_ODB=$@ $(OPENROAD) $(FLOW_DIR)/repair.tcl)
 
 $(FLOW_OUT)/place/inputs.sha: $(REPAIR_ODB) FORCE
-	$(call stamp,$(REPAIR_ODB) $(FUNC_SDC) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/detail_place.tcl,"")
+	$(call stamp,$(REPAIR_ODB) $(FUNC_SDC) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/detail_place.tcl,"$(RDEC_CORE_PS)")
 
 $(DPLACE_ODB): $(FLOW_OUT)/place/inputs.sha
 	@mkdir -p $(dir $@)

@@ -50,8 +50,12 @@ def view_list(views):
         entries.append((f"rdec_{corner}.spef", corner, "extracted parasitics"))
     for mode in ("func", "capture", "shift"):
         for corner in ("ss", "ff"):
+            grade = ", 1.0 GHz grade" if mode == "func" else ""
             entries.append((f"rdec_{mode}_{corner}.sdc", corner,
-                            f"{mode} mode, standalone, mean clock arrival resolved"))
+                            f"{mode} mode{grade}, standalone, mean clock arrival resolved"))
+    for corner in ("ss", "ff"):
+        entries.append((f"rdec_func_1g1_{corner}.sdc", corner,
+                        "func mode, 1.1 GHz grade, standalone, mean clock arrival resolved"))
     return [(os.path.join(views, name), name, corner, note) for name, corner, note in entries]
 
 

@@ -24,8 +24,13 @@ if {$::env(WRITE_ABSTRACT)} {
     set lef_file $views/rdec.lef
     write_abstract_lef -bloat_occupied_layers $lef_file
 
-    # Obstructions cover the whole die on every layer, so that the chip
-    # routes over the block on M8 and M9 only
+    # Obstructions cover the whole die on M1 to M7, so that the chip routes
+    # over the block on M8 and M9 only. The layer list is fixed, the implants
+    # of releases 1.0 to 1.2 included: the abstract of release 2.0 stays
+    # equal to theirs, and its few SLVT cells (implants SLVTN and SLVTP) lie
+    # inside the outline like every other cell, which no chip tool places
+    # over.
+    set obstructed {LVTN LVTP RVTN RVTP M1 M2 M3 M4 M5 M6 M7}
     set block [ord::get_db_block]
     set die [$block getDieArea]
     set units [$block getDbUnitsPerMicron]
@@ -39,12 +44,18 @@ if {$::env(WRITE_ABSTRACT)} {
     set out [list "# $generator" "# (write_abstract_lef, obstructions widened to the die)"]
     set in_obs 0
     foreach line $lines {
-        if {[regexp {^\s*OBS\s*$} $line]} {
+        if {[regexp {^(\s*)OBS\s*$} $line -> indent]} {
             set in_obs 1
-        } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+            lappend out $line
+            foreach layer $obstructed {
+                lappend out "$indent  LAYER $layer ;" "$indent   $full"
+            }
+            continue
+        }
+        if {$in_obs && [regexp {^\s*END\s*$} $line]} {
             set in_obs 0
-        } elseif {$in_obs && [regexp {^(\s*)RECT } $line -> indent]} {
-            set line "$indent$full"
+        } elseif {$in_obs} {
+            continue
         }
         lappend out $line
     }

@@ -16,26 +16,20 @@ CHECK_OPENROAD   := openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
 # Inputs
 # ----------------------------------------------------------------------------
 
-# The flow's own names where its makefiles are included, else their paths.
-# The release is a metal-only change on release 1.1's base, so its tree
-# stage is the base's.
-CHECK_RELEASE  ?= $(BUILD)/release/final
+# The flow's own names where its makefiles are included, else their paths
 CHECK_SYNTH    ?= $(or $(SYNTH_NETLIST),$(CHECK_FLOW)/synth/rdec_synth.v)
-CHECK_CTS      ?= $(BUILD)/base/rdec-1.1/build/flow/cts/rdec_cts.odb
-CHECK_ROUTED   ?= $(or $(RELEASE_ODB),$(CHECK_RELEASE)/rdec_final.odb)
-CHECK_FINAL    ?= $(or $(RELEASE_ODB),$(CHECK_RELEASE)/rdec_final.odb)
+CHECK_CTS      ?= $(or $(CTS_ODB),$(CHECK_FLOW)/cts/rdec_cts.odb)
+CHECK_ROUTED   ?= $(or $(FINAL_ODB),$(CHECK_FLOW)/final/rdec_final.odb)
+CHECK_FINAL    ?= $(or $(FINAL_ODB),$(CHECK_FLOW)/final/rdec_final.odb)
 CHECK_SDC      ?= flow/sdc/rdec_func.sdc
 CHECK_CORNERS  ?= SS TT FF
 
-# Spares that the release's change list has used
-CHECK_USED     ?= $(or $(RELEASE_CHANGES),eco/release_1_2.txt)
-
 # The final netlist where the flow has written one, else the final database
-CHECK_FINAL_V  ?= $(or $(RELEASE_V),$(CHECK_RELEASE)/rdec_final.v)
+CHECK_FINAL_V  ?= $(or $(FINAL_V),$(CHECK_FLOW)/final/rdec_final.v)
 CHECK_NETLIST  ?= $(firstword $(wildcard $(CHECK_FINAL_V)) $(CHECK_FINAL))
 
-.PHONY: own-checks check-scan check-xprop check-clocks check-area check-vt check-fanout check-spares check-base
-.PHONY: own-checks-fail spares-fail fanout-fail base-fail
+.PHONY: own-checks check-scan check-xprop check-clocks check-area check-vt check-fanout check-spares
+.PHONY: own-checks-fail spares-fail fanout-fail
 .PHONY: check-timing-model timing-model-fail
 
 # Every check runs, one at a time to hold the thread budget, before the verdict
@@ -43,7 +37,7 @@ CHECK_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 own-checks:
 	$(MAKE) --no-print-directory -j1 -k -f $(CHECK_MAKEFILE) \
-	  check-scan check-xprop check-clocks check-area check-vt check-fanout check-spares check-base check-timing-model
+	  check-scan check-xprop check-clocks check-area check-vt check-fanout check-spares check-timing-model
 
 check-scan:
 	$(PYTHON) scripts/scan_shift_sim.py $(CHECK_NETLIST) --scratch $(CHECK_OUT)/scan
@@ -76,10 +70,7 @@ check-fanout:
 	$(PYTHON) scripts/fanout_check.py $(CHECK_FINAL) --scratch $(CHECK_OUT)/fanout
 
 check-spares:
-	$(CHECK_ODB_PYTHON) scripts/spare_check.py $(CHECK_FINAL) $(addprefix --used ,$(CHECK_USED))
-
-check-base:
-	$(CHECK_ODB_PYTHON) scripts/base_digest.py $(CHECK_FINAL) --expect eco/base_1_1.sha256
+	$(CHECK_ODB_PYTHON) scripts/spare_check.py $(CHECK_FINAL)
 
 # ----------------------------------------------------------------------------
 # Timing model against flat timing
@@ -131,7 +122,6 @@ own-checks-fail:
 	$(call expect_fail,vt-missing,$(PYTHON) scripts/vt_share.py $(ABSENT).odb)
 	$(call expect_fail,fanout-missing,$(PYTHON) scripts/fanout_check.py $(ABSENT).odb)
 	@$(MAKE) --no-print-directory -f $(CHECK_MAKEFILE) spares-fail
-	@$(MAKE) --no-print-directory -f $(CHECK_MAKEFILE) base-fail
 	@$(MAKE) --no-print-directory -f $(CHECK_MAKEFILE) timing-model-fail
 	@echo "own-checks-fail: PASS every check failed on its bad inputs"
 
@@ -166,8 +156,3 @@ fanout-fail:
 	@mkdir -p $(BAD)
 	$(CHECK_ODB_PYTHON) scripts/bad_inputs.py $(BAD) > $(BAD)/generate.log 2>&1 || { cat $(BAD)/generate.log; exit 1; }
 	$(call expect_fail,fanout-wide,$(PYTHON) scripts/fanout_check.py $(BAD)/wide_fanout.v --scratch $(BAD)/fanout)
-
-# Base layers: one cell moved by a site, and a database that is not there
-base-fail:
-	$(call expect_fail,base-moved-cell,$(CHECK_ODB_PYTHON) scripts/base_digest.py $(CHECK_FINAL) --expect eco/base_1_1.sha256 --move spare_g00_inv0)
-	$(call expect_fail,base-missing,$(CHECK_ODB_PYTHON) scripts/base_digest.py $(ABSENT).odb --expect eco/base_1_1.sha256)

@@ -8,23 +8,29 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/synth/rdec_synth.v"
-odb   = "build/release/final/rdec_final.odb"
-gds   = "build/release/final/rdec_final.gds"
+odb   = "build/flow/final/rdec_final.odb"
+gds   = "build/flow/final/rdec_final.gds"
 
 # ----------------------------------------------------------------------------
-# Frozen base layers of release 1.1
+# Modes at the requirements' grade
 # ----------------------------------------------------------------------------
 
-# Release 1.2 changes the function in metal on release 1.1's spare cells,
-# so the logic differs and is not kept. The cells, fill, clock tree, pins and
-# outline of release 1.1's final database stay as built. The ECO routes its
-# nets on M2 to M4, and four of them lose their old M5 and M6 wiring, so the
-# masks from V6 up are held, with V0.
-[frozen]
-start  = "build/base/rdec-1.1/build/flow/final/rdec_final.odb"
-keep   = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["V0", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "release 1.2 is a metal-only change on release 1.1's base layers"
+# The layout is built for the 1.1 GHz grade (signoff/rdec_1g1.toml). The
+# constraints read the grade's core_clk period from RDEC_CORE_PS.
+[[mode]]
+name = "func"
+sdc  = ["flow/sdc/rdec_func.sdc"]
+vars = { RDEC_CORE_PS = "1000" }
+
+[[mode]]
+name = "capture"
+sdc  = ["flow/sdc/rdec_capture.sdc"]
+vars = { RDEC_CORE_PS = "1000" }
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/sdc/rdec_shift.sdc"]
+vars = { RDEC_CORE_PS = "1000" }
 
 # ----------------------------------------------------------------------------
 # Committed views
@@ -32,23 +38,23 @@ reason = "release 1.2 is a metal-only change on release 1.1's base layers"
 
 [[rebuilt]]
 committed = "views/rdec.lef"
-built     = "build/release/views/rdec.lef"
+built     = "build/flow/views/rdec.lef"
 
 [[rebuilt]]
 committed = "views/rdec_ss.lib"
-built     = "build/release/views/rdec_ss.lib"
+built     = "build/flow/views/rdec_ss.lib"
 
 [[rebuilt]]
 committed = "views/rdec_ss_min.lib"
-built     = "build/release/views/rdec_ss_min.lib"
+built     = "build/flow/views/rdec_ss_min.lib"
 
 [[rebuilt]]
 committed = "views/rdec_ff.lib"
-built     = "build/release/views/rdec_ff.lib"
+built     = "build/flow/views/rdec_ff.lib"
 
 [[rebuilt]]
 committed = "views/rdec_ff_min.lib"
-built     = "build/release/views/rdec_ff_min.lib"
+built     = "build/flow/views/rdec_ff_min.lib"
 
 # ----------------------------------------------------------------------------
 # Faults

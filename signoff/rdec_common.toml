@@ -1,25 +1,9 @@
 # ----------------------------------------------------------------------------
 # rdec_common.toml
-# Sign-off settings shared by rdec and its ECOs
+# Sign-off settings shared by both speed grades
 # ----------------------------------------------------------------------------
 
 related_clocks = [["core_clk", "cfg_clk"]]
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["flow/sdc/rdec_func.sdc"]
-
-[[mode]]
-name = "capture"
-sdc  = ["flow/sdc/rdec_capture.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["flow/sdc/rdec_shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Macros
