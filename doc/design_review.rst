@@ -18,12 +18,19 @@ review of the design as revised after the first, and DR-13 to DR-19 from a
 review of the spare-cell plan of release 1.1 (Specification, section 11.7)
 against a build of its flow to global route. DR-20 comes from a review of the
 Interface specification after release 1.1 and is the reason for the RTL change
-of release 1.2, and DR-21 on from a review of that change, its specification
+of release 1.2, and DR-21 from a review of that change, its specification
 and its change list for the metal-only ECO. That review also proved, by SAT
 on the D-pin functions, that release 1.1's netlist with the change list
 applied gives the three changed registers of release 1.2's synthesized
 netlist, and traced the reset and counter cases of the Interface
-specification, section 6, on the RTL. The findings are listed below
+specification, section 6, on the RTL. DR-22 to DR-31 come from a review of
+the 1.1 GHz speed grade of release 2.0 (core_clk 909 ps, cfg_clk 1,818 ps)
+before layout, worked against the sign-off reports of run R7 at 1.0 GHz, in
+which a path keeps its slack less 91 ps at 909 ps (less 182 ps from cfg_clk
+to cfg_clk). That review found no fault in the loop latency and the cycle
+counts of the RTL and testbench, the reset bound of one core period (+553.1
+ps left), scan at 10 ns, minimum pulse width (+371 ps) and the macros'
+minimum period (157 ps). The findings are listed below
 with the fix now in the design and the testbench run or flow run that covers
 each. Testbench runs are named by their ``+test=`` argument, and flow runs by
 their name in the run table (RDEC runs, section 1). A finding marked pending
@@ -261,3 +268,212 @@ has no run that covers it yet.
      - The row now gives the outcome by core_clk edge against R2.
      - none, text only. The review's own trace on the RTL shows FRAMES at 0
        for a beat one core_clk cycle before R2 and at 1 for one at R2.
+   * - DR-22
+     - low
+     - At 909 ps the budget of Specification, section 11.5, gives
+       909 - 30 - 118 - 25 - 30 - 18 = 688 ps derated (655 ps nominal) for a
+       stage, 566 ps (539 ps nominal) for the read stage with its 240 ps
+       macro access, and 658 ps for the write stage against the 55 ps macro
+       setup. The plan of about 700 ps of nominal logic for each stage is
+       then 45 ps over. The built stages are shorter. R7's worst slacks at
+       SS, less 91 ps, are: read address +160.8 ps (raddr_in, 251.8 in R7),
+       read and rotate at least +192.7 ps (post_lane, 283.7, no path into it
+       worse, so the macro path takes at most 373 ps of the 566), message
+       select +236.1 (old_msg), subtract +138.3 (bank_value, the worst loop
+       stage), permute +279.2 (position_mag), segmented minimum +230.7
+       (word_min, others_min +231.4), offset +288.1 (position_msg), inverse
+       permute +517.2 (bank_msg), add +232.8 (post_update), inverse rotate
+       +257.2 (rotated_update), transport +372.8 (msg_wdata) and write
+       +439.1 (message wd_in, posterior wdata_in +582.1). No loop stage
+       needs SLVT, sizing, placement or clock skew. The table's 118 ps clock
+       to Q is that of an RVT scan flop, while the built SDFHx1 in LVT gives
+       78 ps at SS, and the macros' Liberty gives 50 ps of setup and hold,
+       not 55.
+     - Specification, section 15.2, gives the 909 ps budget beside the
+       1,000 ps one, with the stage slacks measured at 909 ps. The loop and
+       its 11 cycles stay as they are. In P2 at global route every loop
+       stage keeps at least +155.0 ps (subtract) at SS.
+     - P2 (worst setup slack of each stage at SS), R8
+   * - DR-23
+     - high
+     - At 909 ps, 46 endpoints of R7 are negative and 11 more lie under the
+       flow's 10 ps setup margin, all outside the loop. The two core_clk
+       control cones hold 46 of them. From u_sequencer.last_iter_q to
+       u_llr_window fill_q, llrs_left_q and next_word_q (24 endpoints) the
+       worst is 44.4 ps in R7, so -46.6 ps at fill_q[1]. From
+       u_llr_window.fill_q to u_rowgen.draw_bits, gen_group_q and the enable
+       of u_rowgen.u_pipe_gate (22 endpoints) it is -38.1 ps at the enable
+       and -26.3 ps at draw_bits[30]. Because fill_q captures the first cone
+       and launches the second, the two cycles sum to -84.7 ps, and no
+       clock offset of fill_q closes both. The enable loses another 148 ps
+       because the gate is clocked at 129.6 ps against 277.9 ps at its
+       launching flop, and it has a 49 ps setup against about 23 ps at a
+       flop. The worst path is 887 ps long from the clock pin and has 21
+       cells, and it must gain 56.6 ps with the margin, 7% of its 809 ps of
+       logic. Three RVT buffers on it (place3404, place2819, place2776) take
+       156 ps, and three RVT cells take 147 ps of the enable path. At SS,
+       SLVT is 15 to 21% faster than LVT (BUFx2 35.2 to 29.3 ps, NAND2x1
+       27.9 to 23.7 ps, SDFHx1 clock to QN 60.3 to 49.1 ps) and about 35%
+       faster than RVT.
+     - Setup repair at 909 ps may use SLVT and sizing. The hold ECO's swap
+       takes a cell back only with its 40 ps setup room. No useful skew is
+       used on these cones (DR-27). In P2 the repair after the tree took
+       -92.4 ps to +15.5 ps with 17 threshold-voltage swaps, 5 upsized cells
+       and 6 buffers, and at global route the worst of the cones is +23.0 ps
+       (u_llr_window) and +36.3 ps (u_sequencer).
+     - P2 (slack of the cones after repair at SS), R8
+   * - DR-24
+     - medium
+     - With the outside budgets kept in ps, the inside budgets of
+       Specification, section 11.5, become the period less the outside
+       budget less 85 ps for inputs and 60 ps for outputs: s_llr_* 424 and
+       449 ps (515 and 540 at 1.0 GHz), m_dec_* 324 and 349 ps (415 and
+       440), s_cfg_* on 1,818 ps 633 and 658 ps (815 and 840), and the
+       core_clk test ports in the func mode, at 40% (363.6 ps) outside, 460
+       and 485 ps. R7's port paths then give s_llr_tvalid to
+       u_input.llr_left_q[1] 80.6 ps, so -10.4 ps, with six llr_left_q bits
+       negative and last_expected_q at +7.1 ps, under the margin. The path
+       takes about 434 ps inside against 424. The others keep room:
+       m_dec_tvalid from u_core_reset.stage2_n +40.0, s_llr_tready +144.3,
+       m_dec_tready +185.0, m_dec_tdata +194.5, s_llr_tdata +253.7, s_cfg_*
+       +384.5 in and +355.0 out, scan_in +304.0 and scan_out +273.2 (func).
+       The sign-off clocks check holds port registers within 5% of the
+       period of the mean, which is 45.5 ps on core_clk at 909 ps and not
+       50 (90.9 ps and not 100 on cfg_clk). R7 has 14.2 and 6.9 ps.
+     - The fan-out of s_llr_tvalid to the 13 llr_left_q bits and
+       last_expected_q is repaired as in DR-23, with u_input kept at the
+       west pins. If repair leaves a miss, these registers may be clocked
+       later: llr_left_q[1] arrives 3.1 ps before the mean, so the 20.4 ps
+       that it needs with the margin stays inside the Specification's
+       20 ps target and the 45.5 ps limit, and its hold at FF (+39.6 to
+       +46.7 ps on these bits) covers it. The
+       Specification and the Integration notes give the inside budgets and
+       the port register limits at both grades.
+     - P2 (u_input +39.4 ps, s_llr_tready +75.0 ps at global route), R8
+       (port paths and the clocks check at 909 ps)
+   * - DR-25
+     - medium
+     - Both directions of the 2:1 crossing get one core period, 909 ps. From
+       core_clk to cfg_clk, u_input.discard_count to u_cfg.discarded_q[31],
+       [30] and [29] read 67.8, 76.2 and 99.9 ps in R7, so -23.2, -14.8 and
+       +8.9 ps. The path runs 854 ps from the core_clk pin, 567 ps of it in
+       seven OR5x1 in series, the carry of the 32-bit DISCARDED count.
+       frames_q (from frame_toggle) falls to +78.4 ps and errors_q to
+       +150.4 ps. From cfg_clk to core_clk the worst is u_cfg.iter_limit_q
+       to u_sequencer.last_iter_q, +288.5 ps, and cfg_clk paths keep
+       +962.2 ps at 1,818 ps. Hold on the crossings does not depend on the
+       period (+26.0 ps at SS in R7).
+     - The OR5 chain is repaired at 909 ps with sizing and SLVT, which must
+       gain 33.2 ps, about 6% of the chain. No exception is added, because
+       the count can change at any core_clk edge, so the path is a true path
+       of one core period.
+     - P2 (u_cfg +13.3 ps at global route), R8
+   * - DR-26
+     - medium
+     - The macros need 50 ps of hold in their Liberty (55 ps in
+       Specification, section 11.5) plus the 10 ps uncertainty, and in R7
+       every kind of driven macro input sits at the 8 ps ECO margin at FF
+       (message wd_in +8.0, posterior wdata_in +8.1, LLR wd_in +8.2, message
+       addr +8.8, posterior raddr and waddr +9.2 ps, 437 macro inputs under
+       15 ps). The worst, msg_wdata[101] to message memory 1, runs through an
+       LVT SDFHx1 (34.1 ps), two RVT BUFx2 hold buffers (14.8 and 23.4 ps)
+       and an LVT inverter (10.1 ps). At FF, SLVT takes about 4 ps off the
+       flop's clock to QN and 25% off an RVT BUFx2 (16.7 to 12.5 ps), so an
+       SLVT flop and inverter leave about +2.6 ps and SLVT hold buffers as
+       well about -7 ps. The new leaf rule of the tree stage also clocks bank 0 about
+       15 ps later at FF, which failed hold by 7.1 ps on 50 of its pins in
+       the trial on R6. These paths keep at least +439 ps of setup at
+       909 ps, so none of them needs SLVT.
+     - Timing repair swaps to SLVT only on setup-critical paths, which the
+       macro input paths are not, and hold buffers are RVT (all 5,411 of
+       them in P2's tree stage). The hold ECO swaps SLVT cells on a hold
+       path back to LVT where 40 ps of setup room stays. No count of SLVT
+       cells on macro input paths is made; sign-off's hold at FF and TT on
+       every macro pin is the check.
+     - R8 (hold at FF in sign-off)
+   * - DR-27
+     - medium
+     - R7's core_clk insertion is 289.8 ps at SS against the 350 ps cap, so
+       a capture register can be clocked at most 60.2 ps later at SS. The
+       cones of DR-23 cannot use it, because fill_q is a capture on one side
+       and a launch on the other (-46.6 and -38.1 ps), and a clock gate's
+       clock is that of every flop it gates. The only launch with room is
+       u_sequencer.last_iter_q (its D input keeps +288.5 ps). Its clock
+       arrives at 258.1 ps at SS, between the earliest register at 246.6 ps
+       and the latest at 289.8 ps, so clocking it the 57 ps earlier that
+       its cone needs puts it near 201 ps and the skew near 89 ps, over the
+       80 ps limit. The limit allows 48 ps of it and the 50 ps aim only
+       18 ps, the aim that the new leaf rule brings back (43.2 ps at SS in
+       the trial on R6). On port registers the limit is 45.5 ps from the
+       mean (DR-24). The rule of ``flow/cts.tcl`` also takes the 60 spare
+       flops, whose QN is open, for dummy loads, which matters only for a
+       leaf net that drives spares alone.
+     - No useful skew is planned. The tree is built to the 50 ps aim with
+       the new leaf rule, and a clock offset made later for one register is
+       listed with its figure in the Specification, section 11.4.
+     - P2 (43.4 ps over registers and macro pins after the tree, 47.7 ps
+       at global route, SS), R8 (own clock check at every corner)
+   * - DR-28
+     - medium
+     - R7 drops 11.0 mV (1.57%) on VDD and 10.1 mV (1.45%) on VSS at bank 2
+       with 118.05 mW at 1.0 GHz, and leaves 10.0 and 10.9 mV to the chip
+       grid (Integration notes, section 5.3). At 1.1 GHz every dynamic part
+       grows by 1.1: standard cells 45.6 to 50.1 mW, the macros' views 36.5
+       to 40.0 mW (1.03 mW of it leakage) and the stated figures 36.0 to
+       39.6 mW, about 129.7 mW in all. The drop grows to about 12.1 mV
+       (1.73%) and 11.1 mV (1.59%), within 3%, but a chip grid that takes
+       the published 10.0 mV then reaches 22.1 mV, over 21 mV. Also
+       ``signoff/rdec_1g1.toml`` includes the locked limits, whose macro_mw
+       (8, 5 and 3 mW) are the 1.0 GHz estimates, and an included file
+       cannot override them, so its IR check adds 36.0 mW in place of 39.6
+       and reads about 11.8 mV at bank 2.
+     - The locked limits hold the macro estimates of the 1.0 GHz block, and
+       sign-off at 1.1 GHz takes them as they are. The drop with them scaled
+       by 1.1 is estimated from R8's figures and given beside the signed-off
+       one (Specification, section 15.3). The Integration notes give the
+       share left to the chip for each grade, and a chip that may run
+       either grade keeps the 1.1 GHz share.
+     - R8 (signoff ir in both configurations)
+   * - DR-29
+     - low
+     - R7 leaks 1.107 mW at TT, of which the macros' views give 1.031 mW,
+       the 60,417 LVT cells 0.074 mW (1.23 nW each) and the 8,634 RVT cells
+       0.001 mW. An SLVT INVx1 leaks 10.1 times as much as LVT at TT (5.10
+       against 0.50 nW) and 6.4 times at SS and 100 C. At the 32% cap
+       (22,100 cells) the standard cells would leak about 0.32 mW, 4.3 times
+       R7's, and the block 1.35 mW (+22%), and at SS and 100 C the standard
+       cells would rise from about 0.71 to 1.9 mW. DR-23 to DR-25 need only
+       a few hundred cells (+0.01 mW). repair_timing has no SLVT ceiling,
+       DONT_USE_CELLS does not name SLVT buffers, and the share is counted
+       only on the final database.
+     - SLVT is given to setup repair only (DR-26). ``scripts/vt_share.py``
+       also ran on P2's global-route database (61 SLVT cells, 0.09%), and
+       R8 gives the SLVT count and the leakage. The 32% cap stands.
+     - P2, R8
+   * - DR-30
+     - low
+     - The spares are RVT, and release 1.2's change cost its path 77 ps of
+       setup (inverter, NAND2 and the detour to group 57). After repair at
+       909 ps the cones of DR-23 to DR-25 end near +10 ps, so a metal-only
+       fix in them passes the 1.0 GHz grade (about +100 ps there) and fails
+       the 1.1 GHz grade on the same database.
+     - The Specification, section 15.4, states that a metal fix on release
+       2.0 must keep the 1.1 GHz slack of every path it touches. The spare
+       mix stays RVT, since an LVT or SLVT mix would spend the hold margin
+       and the SLVT share.
+     - none until a metal fix is made
+   * - DR-31
+     - low
+     - ``signoff/rdec_1g1.toml`` cites the Specification, section 15, which
+       does not exist (the Specification ends at 14.2). The Specification
+       (sections 1, 10.1, 10.3 and 11.4), the Interface specification
+       (section 1) and the Integration notes (sections 1.1, 2.2 and 3) give
+       only 1.0 GHz, 500 MHz and 1 ns in each direction. ``make early``
+       runs the early check with ``signoff/rdec.toml`` alone, at 1,000 ps,
+       on a layout placed for 909 ps.
+     - The Specification has a section on the two grades (section 15),
+       with their periods, budgets, power and drop, and the other documents
+       refer to it. ``make early`` and ``make bench`` also run
+       ``signoff/rdec_1g1.toml``.
+     - none, text only; CI runs the bench and the early check at both
+       grades

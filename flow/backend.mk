@@ -266,3 +266,19 @@ spare-picture: $(SPARES_PNG)
 
 $(SPARES_PNG): $(FINAL_ODB) $(FLOW_DIR)/spare_picture.py $(FLOW_DIR)/spare_plan.py
 	$(ODB_PYTHON) $(FLOW_DIR)/spare_picture.py $(FINAL_ODB) $@
+
+# ----------------------------------------------------------------------------
+# Setup endpoints by loop stage, at global route
+# ----------------------------------------------------------------------------
+
+GRT_ENDPOINTS := $(FLOW_OUT)/grt/endpoint_slacks.txt
+
+.PHONY: endpoints
+
+endpoints: $(GRT_ENDPOINTS)
+	$(PYTHON) scripts/endpoint_stages.py $(GRT_ENDPOINTS) --period-ps $(RDEC_CORE_PS) | tee $(FLOW_OUT)/grt/endpoint_stages.txt
+
+$(GRT_ENDPOINTS): $(GRT_ODB) scripts/endpoint_slacks.tcl | $(SS_LIBS)
+	CORNERS=ss BE_THREADS=2 IN_ODB=$(GRT_ODB) PARASITICS=global_route OUT_TABLE=$@ \
+	  openroad -no_init -no_splash -threads 2 -exit scripts/endpoint_slacks.tcl > $(LOG_DIR)/endpoints.log 2>&1 || \
+	  { tail -20 $(LOG_DIR)/endpoints.log; exit 1; }
