@@ -17,12 +17,22 @@ named.
 1.1 Clock pins
 --------------
 
-RDEC needs two clocks. core_clk runs at 1.0 GHz. cfg_clk runs at 500 MHz and is
-made outside the block by dividing core_clk by two. It rises with every second
-rising edge of core_clk, and the two edges must coincide at the block's pins.
-The paths between the two
-clocks are timed as synchronous, with 1 ns in each direction, and the block
-contains no synchronizer between them. The block's analysis assumes that the
+RDEC needs two clocks. From release 2.0 the block is signed off at two speed
+grades on one database, listed below (Specification, section 15). A chip
+picks one grade and supplies both clocks at its frequencies.
+
+=========  ========  =========  ======================================
+Grade      core_clk  cfg_clk    Sign-off configuration
+=========  ========  =========  ======================================
+1.0 GHz    1.0 GHz   500 MHz    ``signoff/rdec.toml``
+1.1 GHz    1.1 GHz   550 MHz    ``signoff/rdec_1g1.toml``
+=========  ========  =========  ======================================
+
+cfg_clk is made outside the block by dividing core_clk by two in either
+grade. It rises with every second rising edge of core_clk, and the two edges
+must coincide at the block's pins. The paths between the two clocks are
+timed as synchronous, with one core_clk period in each direction (1,000 ps
+or 909 ps), and the block contains no synchronizer between them. The block's analysis assumes that the
 two clocks arrive at its pins together and carries 10 ps of hold uncertainty.
 An offset at the pins between a cfg_clk edge and the core_clk edge it
 coincides with therefore has to stay well inside 10 ps at every corner, or the
@@ -165,7 +175,10 @@ every port, test modes   10 ns     4,000 (40%)   4,000 (40%)    10 fF
 
 The demapper sits next to the LLR port, so 400 ps covers its clock to Q and the
 wire. The decoded data crosses the modem to the link buffer, which takes 500 ps.
-The AXI4-Lite port has 1,100 ps each way of its 2 ns period. Timing is signed off
+The AXI4-Lite port has 1,100 ps each way of its 2 ns period. The budgets stay
+the same in ps at the 1.1 GHz grade, so the inside of the block takes the 91
+ps (182 ps on cfg_clk) by which the period is shorter (Specification,
+section 15.2). Timing is signed off
 at SS (0.63 V, 100 C) for setup and at FF (0.77 V, 0 C) for hold, with 30 ps of
 setup and 10 ps of hold uncertainty.
 
@@ -217,7 +230,8 @@ The neighbours drive and sample these ports from their own flops without
 buffers. The block's port registers are clocked close to the mean arrival of
 section 1.3. The sign-off clocks check holds each of them within 5% of the
 period or 30 ps of that mean (its rule on ASAP7), which it applies as 50 ps on
-core_clk and 100 ps on cfg_clk in the func mode and 500 ps in the test modes.
+core_clk and 100 ps on cfg_clk in the func mode at the 1.0 GHz grade (45.5 ps
+and 90.9 ps at 1.1 GHz), and 500 ps in the test modes.
 The measured spread is listed below.
 
 ==========  ===============  ===========  ===========  ===========  ========
@@ -291,10 +305,12 @@ Release    REVISION       ERRORS counts
 =========  =============  ======================================================
 1.0, 1.1   0 (unmapped)   status beats with codes 1 to 5, the abort beat after
                           every core_rst_n reset included
-1.2        0x0000_0102    status beats with codes 1 to 4. The abort beat counts
+1.2, 2.0   0x0000_0102    status beats with codes 1 to 4. The abort beat counts
                           in FRAMES only.
 =========  =============  ======================================================
 
+Release 2.0 changes only the layout and adds the 1.1 GHz grade, so software
+sees release 1.2's register map, counting rules and REVISION at either grade.
 With release 1.2, ERRORS / FRAMES is the share of frames lost to input errors
 and capacity, apart from the abort beats, whose number is that of the core
 resets. On releases 1.0 and 1.1 software subtracts its own count of core
@@ -434,8 +450,14 @@ File                      Corner  Content
 ``rdec_phys.v``                   routed netlist with the tap and filler cells
 ``rdec_ss.spef``          SS      extracted parasitics
 ``rdec_ff.spef``          FF      extracted parasitics
-``rdec_func_ss.sdc``      SS      func mode constraints, standalone
-``rdec_func_ff.sdc``      FF      func mode constraints, standalone
+``rdec_func_ss.sdc``      SS      func mode constraints, 1.0 GHz grade,
+                                  standalone
+``rdec_func_ff.sdc``      FF      func mode constraints, 1.0 GHz grade,
+                                  standalone
+``rdec_func_1g1_ss.sdc``  SS      func mode constraints, 1.1 GHz grade,
+                                  standalone
+``rdec_func_1g1_ff.sdc``  FF      func mode constraints, 1.1 GHz grade,
+                                  standalone
 ``rdec_capture_ss.sdc``   SS      capture mode constraints, standalone
 ``rdec_capture_ff.sdc``   FF      capture mode constraints, standalone
 ``rdec_shift_ss.sdc``     SS      shift mode constraints, standalone
@@ -447,8 +469,10 @@ File                      Corner  Content
 ========================  ======  ==============================================
 
 Each timing model is written in a session with one corner loaded, from the
-delivered func mode SDC of its corner, so the fast model carries the fast
-clock to output. The model writer of the flow's timing tool gives the arcs and
+delivered func mode SDC of its corner at the 1.0 GHz grade, so the fast model
+carries the fast clock to output. The models hold no period, and their arcs
+and checks serve both grades; a chip at 1.1 GHz reads them with its own
+clocks and the port budgets of section 3.1. The model writer of the flow's timing tool gives the arcs and
 their tables. Four of its figures would be wrong at a chip, and the flow
 replaces them with flat timing of the routed block at the same corner
 (``flow/model.tcl``, ``flow/model_annotate.py``):
@@ -571,8 +595,8 @@ Target         Stages
 ``final``      final database, DEF, routed netlist, GDS
 ``views``      timing models, parasitics, abstract and netlists, one corner
                a session, and the standalone SDC of each mode and corner
-``signoff``    ``final`` and ``views``, then the sign-off of the block and
-               the project's own checks
+``signoff``    ``final`` and ``views``, then the sign-off of the block at
+               both grades and the project's own checks
 ``handoff``    ``views``, then the hand-off folder and its manifest
 =============  ============================================================
 
@@ -688,27 +712,17 @@ routed netlist gives them::
     connect  spare_g57_inv0/Y    eco_error_counted
 
 Each line moves one pin onto a net, and a net that does not exist yet is
-created. A spare input leaves its tie net when it is connected. The release
-stage (``make release``) applies the list to the final database of the base
-release and routes only the nets that it touched, in a session in which
-every other net is held as fixed wiring, so no other wire moves. It stops if
-any cell would be added, removed, moved or resized, if a touched net ends
-with other than one driver, or if a line cannot be read. Its make targets
-are listed below.
-
-==========================  ============================================================
-Target                      What it does
-==========================  ============================================================
-``base``                    release 1.1 from its own commit, in ``build/base/rdec-1.1``
-``release``                 the change list ``eco/release_1_2.txt`` on that base, the
-                            final database, extraction and GDS under
-                            ``build/release``
-``release-digest``          the base layers of the base and of the release against run
-                            R6's digest
-``release-paths``           timing of the changed registers and paths, before and after
-``check-spares``            the spare check on the release, with its used spares off
-                            the free list
-==========================  ============================================================
+created. A spare input leaves its tie net when it is connected. Release 1.2's
+stage (``make release`` at its commit 389a3f7, Specification, section 14.2)
+applied such a list to release 1.1's final database and routed only the nets
+that it touched, in a session in which every other net is held as fixed
+wiring, so no other wire moved. It stopped if any cell would be added,
+removed, moved or resized, if a touched net ended with other than one
+driver, or if a line could not be read. Release 2.0 has new base layers and
+no metal change yet, so its tree carries no ECO stage. A metal-only fix on
+release 2.0 takes that stage from release 1.2's commit with 2.0's final
+database as its base, and must keep the 1.1 GHz slack of every path it
+touches (Specification, section 15.3).
 
 9.3 Release 1.2
 ---------------
@@ -721,21 +735,15 @@ M7 to M9 and every base layer stay as they are.
 
 The LEF, the pins and the outline are those of releases 1.0 and 1.1, and the
 LEF that run R7 wrote equals the committed one byte for byte. The Liberty
-models of release 1.2 are in ``views/``. Against release 1.1's they moved by
+models of release 1.2 were in ``views/`` up to release 2.0. Against release 1.1's they moved by
 up to 1.2 ps on their arcs at SS and 0.6 ps at FF, and their area by 6.2 um2
 (18,315.9 um2), within the rebuilt check's tolerance of 1% or 0.5 ps, and
 were committed again from run R7.
 
-The rehearsal of the ECO stage on run R6 (run E2) used the earlier stage
-``make spare-eco`` (``flow/eco_spares.tcl``), which routes incrementally and
-let the router rewrite 175 nets for 13 touched. That stage stays for
-comparison, with its sign-off configuration
-``signoff/rdec_eco_rehearsal.toml``, and now starts from the base of
-``make base``.
-
-In that stage the router can stop with DRT-1231 (a pin without an access
-point) on a pin of a net that the change did not touch, once its existing wires block the access.
-The stage then stops and names the net, and the change list must reroute it as
-well with a line ``reroute NET``; the rehearsal needed one such line. Routing
-again in the same session is no remedy, since a failed route has already
-taken every wire off the database.
+The rehearsal of the ECO stage on run R6 (run E2) used an earlier stage,
+which routed incrementally and let the router rewrite 175 nets for 13
+touched. It is in release 1.2's commit with its sign-off configuration. In
+that stage the router could stop with DRT-1231 (a pin without an access
+point) on a pin of a net that the change did not touch, once its existing
+wires blocked the access, and the change list had to reroute that net as
+well.

@@ -1405,7 +1405,10 @@ synthesized and the final netlist.
 ============
 
 The block is maintained in releases, each a commit with its sign-off run.
-They are listed below.
+They are listed below. Each release builds from its own commit in a clean
+clone with ``make signoff``. Release 1.2's metal-only ECO stage (section
+14.2, ``make base`` and ``make release``) is in its commit only, since
+release 2.0 builds new base layers from the RTL.
 
 =======  =======  =======  ==================================================
 Release  Commit   Run      Change
@@ -1415,6 +1418,8 @@ Release  Commit   Run      Change
                            and a metal-only ECO stage; function unchanged
 1.2      389a3f7  R7       ERRORS without the abort beat and a REVISION
                            register, in metal on release 1.1's spares
+2.0      RELCOMMIT  R8       new base layers from release 1.2's RTL, signed
+                           off at 1.0 GHz and at a 1.1 GHz grade (section 15)
 =======  =======  =======  ==================================================
 
 14.1 Release 1.2 function

@@ -69,7 +69,7 @@ export CTS_MACRO_BUFFER     := BUFx12f_ASAP7_75t_L
 export CTS_PORT_BUFFER      := BUFx16f_ASAP7_75t_L
 export GRT_ADJUSTMENTS      := M2 0.40 M3 0.30 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 export DRT_END_ITER         := 64
-export FILL_CELLS           := $(foreach vt,$(VT_MAP) $(VT_EXTRA),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+export FILL_CELLS           := $(foreach vt,$(VT_MAP) $(VT_EXTRA) $(VT_FAST),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 CTS_SETTINGS := $(RDEC_CORE_PS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_MACRO_BUFFER) $(CTS_PORT_BUFFER) \
                 $(DONT_USE_CELLS)
@@ -282,3 +282,20 @@ $(GRT_ENDPOINTS): $(GRT_ODB) scripts/endpoint_slacks.tcl | $(SS_LIBS)
 	CORNERS=ss BE_THREADS=2 IN_ODB=$(GRT_ODB) PARASITICS=global_route OUT_TABLE=$@ \
 	  openroad -no_init -no_splash -threads 2 -exit scripts/endpoint_slacks.tcl > $(LOG_DIR)/endpoints.log 2>&1 || \
 	  { tail -20 $(LOG_DIR)/endpoints.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Leakage by threshold voltage at TT and SS
+# ----------------------------------------------------------------------------
+
+TT_LIBS := $(subst _SS_,_TT_,$(SS_LIBS))
+
+.PHONY: leakage
+
+leakage: $(FINAL_ODB) | $(SS_LIBS) $(TT_LIBS)
+	@for corner in TT SS; do \
+	  libs="$(TT_LIBS)"; [ $$corner = SS ] && libs="$(SS_LIBS)"; \
+	  CORNER_NAME=$$corner CORNER_LIBS="$$libs" IN_ODB=$(FINAL_ODB) \
+	    openroad -no_init -no_splash -exit scripts/leakage.tcl > $(LOG_DIR)/leakage_$$corner.log 2>&1 || \
+	    { tail -20 $(LOG_DIR)/leakage_$$corner.log; exit 1; }; \
+	  grep '^leakage' $(LOG_DIR)/leakage_$$corner.log || { echo "leakage: FAIL no figures for $$corner"; exit 1; }; \
+	done | tee $(FLOW_OUT)/final/leakage.txt
