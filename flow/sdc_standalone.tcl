@@ -84,12 +84,61 @@ set variables {}
 set clock_of {}
 set skip_block 0
 set started 0
+# Numbers that the source computes (the speed grade's periods and the
+# budgets taken from them) are evaluated here, with the environment of the
+# run, and written out as numbers
+set numbers {}
+set number_block {}
+proc substitute_numbers {line numbers} {
+    foreach name [lsort -decreasing [dict keys $numbers]] {
+        regsub -all "\\\$${name}(?!\\w)" $line [dict get $numbers $name] line
+    }
+    while {[regexp {\[expr \{([^\[\]{}]*)\}\]} $line whole body]} {
+        set value [expr $body]
+        set line [string map [list $whole [format "%g" $value]] $line]
+    }
+    while {[regexp {\[list ([^\[\]{}]*)\]} $line whole body]} {
+        set line [string map [list $whole "{$body}"] $line]
+    }
+    return $line
+}
 foreach line $lines {
     # Source banner is replaced by the generated one
     if {!$started} {
         if {[regexp {^#} $line] || $line eq ""} continue
         set started 1
     }
+
+    # A block that reads the environment sets numbers only
+    if {$number_block ne ""} {
+        append number_block "\n" $line
+        if {[info complete $number_block]} {
+            # In an interpreter of its own, since reading the SDC above
+            # left the same names in this one
+            set child [interp create]
+            set before [$child eval {info vars}]
+            $child eval $number_block
+            foreach name [lsort [$child eval {info vars}]] {
+                if {$name in $before} continue
+                set value [$child eval [list set $name]]
+                dict set numbers $name $value
+                lappend output "# $name = $value (RDEC_CORE_PS of this run)"
+            }
+            interp delete $child
+            set number_block {}
+        }
+        continue
+    }
+    if {[regexp {^if \{\[info exists ::env\(} $line]} {
+        set number_block $line
+        continue
+    }
+    if {[regexp {^set (\w+)\s+\[expr \{([^\[\]{}]*)\}\]\s*$} $line -> name body]} {
+        set value [expr [substitute_numbers $body $numbers]]
+        dict set numbers $name [format "%g" $value]
+        continue
+    }
+    set line [substitute_numbers $line $numbers]
 
     if {$skip_block} {
         if {[regexp {^\}} $line]} {
