@@ -8,7 +8,7 @@ Integration Notes
 
 RDEC is placed in the chip as one hard macro of 231.66 x 154.44 um on ASAP7,
 with one supply, two clocks and 343 signal pins. Every figure below comes from
-run R6, the release run of 1.1 (RDEC runs, section 1), unless another run is
+run R8, the release run of 2.0 (RDEC runs, section 1), unless another run is
 named.
 
 1. Clocks
@@ -55,15 +55,16 @@ figures at SS and FF.
 Clock       SS, ps              TT, ps              FF, ps
             insertion / skew    insertion / skew    insertion / skew
 ==========  ==================  ==================  ==================
-core_clk    289.8 / 58.2        224.6 / 46.7        191.9 / 44.1
-cfg_clk     291.8 / 11.4        217.4 / 11.5        176.7 / 13.2
+core_clk    289.3 / 39.1        222.8 / 32.1        185.8 / 27.8
+cfg_clk     292.7 / 11.1        221.4 / 14.3        181.2 / 16.4
 ==========  ==================  ==================  ==================
 
-The core_clk skew over the registers alone is 43.2 ps at SS. The two clock
-pins of posterior bank 0 arrive earliest, 15 ps ahead of the earliest flop,
-because their buffer hangs one tree level higher than in release 1.0 (run R6
-record). The skew stays within the limit, and the sign-off clocks check
-passes.
+The figures cover the register clock pins and all 13 macro clock pins. The
+trees do not depend on the grade. In releases 1.1 and 1.2 posterior bank 0
+was clocked one tree level early, which gave 58.2 ps of core_clk skew at
+SS; from release 2.0 it hangs on the same level as the other banks
+(Specification, section 15.6). The sign-off clocks check passes at both
+grades.
 
 1.3 Mean arrival
 ----------------
@@ -79,8 +80,8 @@ at SS and FF. The means are listed below.
 ==========  ========  ========  ========
 Clock       SS, ps    TT, ps    FF, ps
 ==========  ========  ========  ========
-core_clk    263.0     202.7     168.7
-cfg_clk     285.2     211.4     169.5
+core_clk    271.6     208.0     172.4
+cfg_clk     285.9     212.2     170.5
 ==========  ========  ========  ========
 
 The delivered constraints of section 7 carry these values as numbers.
@@ -124,7 +125,8 @@ in operation. The three modes are listed below.
 =========  =========  =======  ========================================
 Mode       test_mode  scan_en  Clocks
 =========  =========  =======  ========================================
-func       0          0        core_clk 1.0 ns, cfg_clk 2.0 ns
+func       0          0        core_clk 1.0 ns, cfg_clk 2.0 ns (1.0 GHz
+                               grade) or 0.909 ns and 1.818 ns (1.1 GHz)
 capture    1          0        both 10 ns (stuck-at capture)
 shift      1          1        both 10 ns (scan shift at 100 MHz)
 =========  =========  =======  ========================================
@@ -237,9 +239,12 @@ The measured spread is listed below.
 ==========  ===============  ===========  ===========  ===========  ========
 Clock       Port registers   SS, ps       TT, ps       FF, ps       Limit
 ==========  ===============  ===========  ===========  ===========  ========
-core_clk    260              14.2         11.4         10.0         50 ps
-cfg_clk     70               4.1          5.7          6.9          100 ps
+core_clk    260              13.7         10.7         9.0          50 ps
+cfg_clk     70               6.0          8.4          9.9          100 ps
 ==========  ===============  ===========  ===========  ===========  ========
+
+The limits are those of the 1.0 GHz grade; at 1.1 GHz they are 45.5 ps and
+90.9 ps, which the same spreads meet.
 
 A neighbour therefore balances the flops that face these ports to the same
 mean arrival, counted from the common clock point of the chip, and then has the
@@ -353,24 +358,30 @@ North-south extent              y = 2.151 to 152.289 um
 Power is taken from the sign-off power check on the routed netlist, with its
 extracted parasitics and the activity of the testbench's workload run (three
 frames at rate 0.35 back to back, 20 iterations, early stop off), at TT
-(0.7 V, 25 C) in the func mode. It is listed below.
+(0.7 V, 25 C) in the func mode, at each grade's clocks. It is listed below.
 
-====================================  ========  ==========
-Part                                  mW        Basis
-====================================  ========  ==========
-Standard cells, clock network         8.4       measured
-Standard cells, registers             23.2      measured
-Standard cells, combinational         14.0      measured
-Macros, from their typical view       36.5      estimate
-Macros, stated figures                36.0      estimate
-Total                                 118.0
-====================================  ========  ==========
+====================================  ========  ========  ==========
+Part                                  1.0 GHz   1.1 GHz   Basis
+                                      mW        mW
+====================================  ========  ========  ==========
+Standard cells, clock tree            8.3       9.1       measured
+Standard cells, other                 37.4      41.1      measured
+Macros, from their typical view       36.5      40.0      estimate
+Macros, stated figures                36.0      36.0      estimate
+Total                                 118.1     126.1
+====================================  ========  ========  ==========
+
+The clock tree row counts the tree's buffers and load inverters; the other
+standard cells include the registers, the clock gates and the logic.
 
 The stated figures are 8 mW for each 256x256 macro, 5 mW for the 256x128 and
 3 mW for each 64x64, and the sign-off power check adds them to what the
-macros' typical view gives. The macros' 72.5 mW are therefore an estimate.
-Leakage is 1.1 mW of the total, of which the macros' typical views give
-1.03 mW (an estimate) and the standard cells 0.075 mW.
+macros' typical view gives. The macros' 72.5 mW (76.0 mW at 1.1 GHz) are
+therefore an estimate. The stated figures are given for the 1.0 GHz block,
+and sign-off at 1.1 GHz adds them unscaled; scaled by 1.1 they would add
+3.6 mW more (about 129.8 mW in all). Leakage is 1.1 mW of the total at TT,
+of which the macros' typical views give 1.03 mW (an estimate) and the
+standard cells 0.073 mW, 0.001 mW of it the 61 SLVT cells.
 
 5.3 Static IR drop
 ------------------
@@ -380,14 +391,20 @@ the chip's bumps to the cells. The block's own drop, measured from its M7
 pins, and the drop of the chip grid above those pins add, so the two share the
 3%. The sign-off IR check at the power of section 5.2 gives the figures below.
 
-======  ======  ======  =======================  ==========================
-Rail    Drop    mV      Worst place              Left for the chip grid
-======  ======  ======  =======================  ==========================
-VDD     1.57%   11.0    posterior bank 2         1.43% (10.0 mV)
-VSS     1.45%   10.1    posterior bank 2         1.55% (10.9 mV)
-======  ======  ======  =======================  ==========================
+=======  ======  ======  ======  =======================  ==========================
+Grade    Rail    Drop    mV      Worst place              Left for the chip grid
+=======  ======  ======  ======  =======================  ==========================
+1.0 GHz  VDD     1.57%   11.0    posterior bank 2         1.43% (10.0 mV)
+1.0 GHz  VSS     1.44%   10.1    posterior bank 3         1.56% (10.9 mV)
+1.1 GHz  VDD     1.67%   11.7    posterior bank 2         1.33% (9.3 mV)
+1.1 GHz  VSS     1.54%   10.8    posterior bank 3         1.46% (10.2 mV)
+=======  ======  ======  ======  =======================  ==========================
 
-Both drops rest on the macros' estimated power and are estimates. The
+All drops rest on the macros' estimated power and are estimates. With the
+macros' stated figures scaled by 1.1, the 1.1 GHz drop would be about
+12.0 mV on VDD and 11.1 mV on VSS, in proportion to the power (an estimate,
+not a run), which leaves about 9.0 mV and 9.9 mV to the chip grid. A chip
+that may run either grade keeps the 1.1 GHz share. The
 Specification, section 11.3, derives the grid.
 
 6. Routing
@@ -396,7 +413,8 @@ Specification, section 11.3, derives the grid.
 The block uses M1 to M7. Its signals are routed on M2 to M7, with M1 holding
 only cell pins and the supply rails, and its supply grid uses M1, M2, M5, M6
 and M7, with the macros' own M4 stripes. The signal wire on each layer is
-listed below.
+listed below for run R6. Run R8 routed 471,436 um of signal wire in all
+(474,652 um in R7) on the same layers and was not split by layer.
 
 =======  ===========  ======================================
 Layer    Signal, um   Supply
@@ -722,7 +740,7 @@ driver, or if a line could not be read. Release 2.0 has new base layers and
 no metal change yet, so its tree carries no ECO stage. A metal-only fix on
 release 2.0 takes that stage from release 1.2's commit with 2.0's final
 database as its base, and must keep the 1.1 GHz slack of every path it
-touches (Specification, section 15.3).
+touches (Specification, section 15.4).
 
 9.3 Release 1.2
 ---------------

@@ -36,7 +36,9 @@ Precoded bits                               1,920 (20 block columns of 96)   2.1
 LT checks per frame (n_lt)                  2,160 to 4,937 (rate 0.8 to      2.6
                                             0.35)
 Rows per cycle, datapath lanes              8, 40                            2.7
-core_clk, cfg_clk                           1.0 GHz, 500 MHz (2:1)           10.1
+core_clk, cfg_clk                           1.0 GHz, 500 MHz (2:1); 1.1      10.1, 15
+                                            GHz, 550 MHz in the 1.1 GHz
+                                            grade
 Loop latency, read edge to write edge       11 cycles (LT), 13 (precode)     5.2
 Iteration at rate 0.35, default table       374 cycles (N_R = 24)            8.2
 Frame at rate 0.35, 20 iterations           7,953 cycles, 217.2 Mb/s (B1)    8.4
@@ -596,6 +598,10 @@ core_clk    1.0 GHz    decoder, both AXI4-Stream ports, all eight macros
 cfg_clk     500 MHz    AXI4-Lite slave, configuration registers, counters
 ==========  =========  ===================================================
 
+The frequencies above are the requirements' grade. From release 2.0 the same
+database is also signed off at a 1.1 GHz grade, with core_clk at 1.1 GHz and
+cfg_clk at 550 MHz, in the same 2:1 relation (section 15).
+
 cfg_clk is made outside the block by dividing core_clk by two, and its rising
 edges coincide with every second rising edge of core_clk. Paths between the two
 clocks are timed as synchronous, with 1 ns in each direction, and no
@@ -631,7 +637,8 @@ Three timing modes are used. They are listed below.
 =========  =========  =======  ========================================
 Mode       test_mode  scan_en  Clocks
 =========  =========  =======  ========================================
-func       0          0        core_clk 1.0 ns, cfg_clk 2.0 ns
+func       0          0        core_clk 1.0 ns, cfg_clk 2.0 ns (1.0 GHz
+                               grade) or 0.909 ns and 1.818 ns (1.1 GHz)
 capture    1          0        both 10 ns (stuck-at capture)
 shift      1          1        both 10 ns (scan shift at 100 MHz)
 =========  =========  =======  ========================================
@@ -1418,7 +1425,7 @@ Release  Commit   Run      Change
                            and a metal-only ECO stage; function unchanged
 1.2      389a3f7  R7       ERRORS without the abort beat and a REVISION
                            register, in metal on release 1.1's spares
-2.0      RELCOMMIT  R8       new base layers from release 1.2's RTL, signed
+2.0      411cda3  R8       new base layers from release 1.2's RTL, signed
                            off at 1.0 GHz and at a 1.1 GHz grade (section 15)
 =======  =======  =======  ==================================================
 
@@ -1486,3 +1493,232 @@ change touches) and the masks V0 and V6 to Pad unchanged, and the timing,
 power and drop are those of release 1.1 (setup +44.4 ps at SS, hold +8.0 ps
 at FF, 118.05 mW, static drop 1.57%). The changed paths keep more than
 470 ps of setup at SS and 29.9 ps of hold at FF (record of run R7).
+
+15. Release 2.0 and the 1.1 GHz grade
+=====================================
+
+Release 2.0 builds new base layers from release 1.2's RTL, in the same
+outline and with the same pins, so that a chip can clock the decoder 10%
+faster without a new floorplan. The one database of release 2.0 is signed
+off at two speed grades, the requirements' grade at 1.0 GHz
+(``signoff/rdec.toml``) and a 1.1 GHz grade (``signoff/rdec_1g1.toml``). The
+function is release 1.2's: the register map, the counting rules and REVISION
+(0x0000_0102, which names the function's revision and stays the same in a
+release that changes only the layout or the speed grade; Interface
+specification, section 5.3).
+
+15.1 Grades and targets
+-----------------------
+
+The targets of the two grades are listed below. Where the 1.1 GHz grade
+gives no figure of its own, it keeps that of the 1.0 GHz grade.
+
+=====================================  ======================  ======================
+Target                                 1.0 GHz grade           1.1 GHz grade
+=====================================  ======================  ======================
+core_clk period at SS (0.63 V, 100 C)  1,000 ps                909 ps
+cfg_clk period, synchronous 2:1        2,000 ps (500 MHz)      1,818 ps (550 MHz)
+Scan shift and capture                 10 ns (100 MHz)         10 ns (100 MHz)
+Uncertainty, setup / hold              30 / 10 ps              30 / 10 ps
+OCV, early and late                    5%, 10% on the macros   5%, 10% on the macros
+Hold                                   FF, TT and SS, every    FF, TT and SS, every
+                                       mode, 8 ps margin at    mode, 8 ps margin at
+                                       FF in the flow          FF in the flow
+Port budgets outside, both ways        400 ps s_llr_*,         the same in ps
+                                       500 ps m_dec_*,
+                                       1,100 ps s_cfg_*
+Loop latency                           11 cycles (13 for       the same
+                                       precode rows)
+Throughput, rate 0.35, 20 iterations   at least 200 Mb/s       at least 220 Mb/s
+Insertion / skew, both clocks          350 / 80 ps             350 / 80 ps
+core_clk skew, registers and macro     aim 50 ps               at most 50 ps at SS
+clock pins
+SLVT share                             at most 32%             at most 32%
+Static IR drop, each rail              3%                      3%, with the workload
+                                                               power at 1.1 GHz
+Fan-out through buffers                at most 64 flops        at most 64 flops
+Outline, pins, LEF                     231.66 x 154.44 um      release 1.2's LEF,
+                                                               byte for byte
+Utilization                            53 to 55%               53 to 55%
+Spare cells                            about 1%, 60 groups,    the same
+                                       36 um reach
+=====================================  ======================  ======================
+
+The bench runs at the period of each grade's design file (``design.json``
+and ``design_1g1.json``), and its throughput goal is 200 Mb/s at 1.0 GHz and
+220 Mb/s at 1.1 GHz, in proportion to the clock.
+
+15.2 Timing budget at 909 ps
+----------------------------
+
+The budget of section 11.5, recomputed at 909 ps, is listed below.
+
+==========================================  ========  ========
+Item                                        1,000 ps  909 ps
+==========================================  ========  ========
+Setup uncertainty                           -30       -30
+Clock to Q, scan flop                       -118      -118
+Setup                                       -25       -25
+Local skew between launch and capture       -30       -30
+OCV on the unshared clock path (5%)         -18       -18
+Data path, derated by 5%                    779       688
+Data path, nominal                          742       655
+Read stage (240 ps derated macro access)    657       566
+Read stage, nominal                         626       539
+Write stage (55 ps macro setup)             749       658
+==========================================  ========  ========
+
+The plan of about 700 ps of nominal logic for a stage is then 45 ps over,
+but the built stages are shorter (design review, DR-22): the 118 ps clock to
+Q is that of an RVT scan flop, and the SDFHx1 in LVT gives 78 ps at SS. The
+loop and its 11 cycles are kept as they are, and no stage is re-balanced,
+since every loop stage keeps more than 10% of the period at 909 ps (below).
+
+The port budgets stay the same in ps, so the inside budgets lose the 91 ps
+(182 ps on cfg_clk) by which the period is shorter. They are the period less
+the outside budget, the 30 ps setup uncertainty and 30 ps of skew and OCV,
+and for inputs also the 25 ps setup.
+
+======================  ========  ===========  ===============  ===============
+Ports                   Clock     Outside, ps  Inside in / out  Inside in / out
+                                               1.0 GHz, ps      1.1 GHz, ps
+======================  ========  ===========  ===============  ===============
+s_llr_*                 core_clk  400          515 / 540        424 / 449
+m_dec_*                 core_clk  500          415 / 440        324 / 349
+s_cfg_*                 cfg_clk   1,100        815 / 840        633 / 658
+test ports, func mode   core_clk  40%          515 / 540        460 / 485
+every port, test modes  10 ns     4,000        5,915 / 5,940    5,915 / 5,940
+======================  ========  ===========  ===============  ===============
+
+The sign-off clocks check holds the port registers within 5% of the period
+of the mean arrival: 45.5 ps on core_clk and 90.9 ps on cfg_clk at 909 ps.
+
+The flow builds the one base at 909 ps (``RDEC_CORE_PS = 909`` in
+``flow/flow.mk``), with a synthesis delay target of 640 ps in place of
+700 ps, and its timing repair may use SLVT cells. The worst setup slack at
+SS of each loop stage and of each control unit near the period, in run R8,
+is listed below (``make endpoints``).
+
+.. code-block:: text
+
+   28377 endpoints; 63 within 10% of 909 ps (90.9 ps)
+
+   Kind     Stage or unit             Near  Worst ps  Worst endpoint
+   loop     0 read addresses             0     256.1  g_post_mem[0].u_post_mem.u_macro/raddr_in[3]
+   loop     1 access, rotate             0     293.7  g_rotate[1].u_rotate.post_lane[0]$_DFF_P_/D
+   loop     2 subtract                   0     163.5  u_lane.bank_value[48]$_SDFF_PP1_/D
+   loop     3 permute                    0     259.6  g_row[2].u_permute.position_mag[11]$_DFF_P_/D
+   loop     4, 5 segmented minimum       0     237.9  g_row[3].u_check_unit.others_min[4]$_SDFF_PP1_/D
+   loop     6 offset                     0     317.2  g_row[3].u_check_unit.position_msg[4]$_SDFF_PP0_/D
+   loop     7 inverse permute            0     529.9  g_row[7].u_permute.bank_msg[19]$_DFF_P_/D
+   loop     8 add                        0     241.4  u_lane.post_update[296]$_SDFF_PP1_/D
+   loop     9 inverse rotate             0     286.7  g_rotate[1].u_rotate.rotated_update[19]$_DFF_P_/D
+   loop     10 transport                 0     377.7  u_lane.msg_wdata[77]$_SDFF_PN0_/D
+   loop     11 write                     0     483.4  g_msg_mem[0].u_msg_mem.u_macro/wd_in[113]
+   control  u_llr_window                25      53.7  u_llr_window.next_word_q[3]$_SDFF_PN0_/D
+   control  clock gate enables           1      53.9  u_rowgen.u_pipe_gate.u_icg/ENA
+   control  u_input                      5      56.3  u_input.tready_q$_SDFF_PN1_/D
+   control  u_sequencer                 27      61.7  u_sequencer.rom_entry_q[33]$_DFFE_PP_/D
+   control  u_rowgen                     2      70.4  u_rowgen.count[10]$_DFF_P_/D
+   control  u_cfg                        2      73.3  u_cfg.frames_q[31]$_SDFFE_PN0P_/D
+   ports    s_llr_tready                 1      80.6  s_llr_tready
+
+Every loop stage keeps at least 163.5 ps (subtract), so no stage needs
+SLVT, sizing or skew, and the 11-cycle loop is unchanged. The endpoints
+within 10% of the period are control and port paths: the sequencer's last
+iteration into the LLR window and the window's fill count into the row
+generator and its clock gate (design review, DR-23), the s_llr_* input
+registers (DR-24) and the DISCARDED count from core_clk to cfg_clk (DR-25).
+Setup repair made them meet with 34 swaps, 5 upsized cells and 6 buffers in
+all. Run R8 signs off with +52.6 ps of setup at SS at 909 ps and +143.6 ps
+at 1,000 ps; the worst path at both grades is s_llr_tvalid to
+u_input.tready_q.
+
+15.3 Power and static drop
+--------------------------
+
+The sign-off power of the workload run at TT, and the static drop with it,
+are listed below for run R8. The macros' share is the locked limits'
+estimate (8, 5 and 3 mW a macro, 36.0 mW in all), which is given for the
+1.0 GHz block, and sign-off at 1.1 GHz takes it as it is (design review,
+DR-28).
+
+==========  ==========  ======================  ======================
+Grade       Power, mW   Drop VDD                Drop VSS
+==========  ==========  ======================  ======================
+1.0 GHz     118.13      1.57% (11.0 mV)         1.44% (10.1 mV)
+1.1 GHz     126.15      1.67% (11.7 mV)         1.54% (10.8 mV)
+==========  ==========  ======================  ======================
+
+With the macros' estimates scaled by 1.1 (39.6 mW) the 1.1 GHz block would
+draw about 129.8 mW, and the drop, in proportion, would be about 12.0 mV
+(1.72%) on VDD and 11.1 mV (1.58%) on VSS, within the 3% limit. This is an
+estimate, not a run. The worst drop is at posterior banks 2 (VDD) and 3
+(VSS), as in release 1.2. The Integration notes, section 5.3, give the
+share of the drop left to the chip grid at each grade.
+
+15.4 Metal fixes on release 2.0
+-------------------------------
+
+A metal-only fix on release 2.0's base layers must keep the 1.1 GHz slack of
+every path that it touches, not only the 1.0 GHz slack (design review,
+DR-30). The spare cells are RVT, and release 1.2's change cost its path
+77 ps of setup, so a fix in the control cones that the 909 ps repair brought
+near the period (u_cfg, u_llr_window, u_sequencer, u_input) may pass the
+1.0 GHz grade and fail the 1.1 GHz grade. Each fix is signed off with both
+configurations. The spares stay RVT, because an LVT or SLVT mix would spend
+the hold margin and the SLVT share. Release 2.0 has no metal-only change yet.
+
+15.5 Threshold voltages, hold and leakage
+-----------------------------------------
+
+Timing repair may use SLVT cells on setup-critical paths only. Hold
+buffers are RVT, and the hold ECO after routing swaps LVT cells on hold
+paths under the 8 ps margin at FF for RVT, as in section 11.5. Run R8 holds
+61 SLVT cells of 69,219 (0.09%, against the 32% limit of the terminal's
+standby budget): 35 logic cells on the cones of DR-23 and DR-25 and 26 of
+the clock tree builder's dummy load inverters. Its leakage is 1.104 mW at
+TT and 1.744 mW at SS (100 C), against 1.107 and 1.725 mW for release 1.2,
+and the macros' typical view gives 1.031 mW of each. The SLVT cells add
+0.001 mW at TT and 0.005 mW at SS.
+
+Hold in sign-off is +5.2 ps at FF, +15.2 ps at TT and +28.3 ps at SS, the
+same at both grades. The worst at FF and TT is an input port path, scan_in[5]
+to a scan input of u_rowgen.partition_q[58], in the func mode. It misses the
+8 ps margin of section 11.5 by 2.8 ps. The hold ECO swapped 243 cells and
+left 10 endpoints under the margin that no swap could improve, and it adds
+buffers only below 0 ps. The margin is open in release 2.0 (README, Status).
+
+15.6 Clock trees
+----------------
+
+The tree stage hangs each macro's clock buffer on the net above the nearest
+leaf buffer, and takes a net as a leaf net when an input on it is neither a
+buffer nor a clock gate. Up to release 1.2 the tree builder's dummy load
+inverters (``clkload*``, output open) made a level-6 net pass for a leaf
+net, and posterior bank 0 was clocked one level early (section 11.4). From
+release 2.0 the tree stage leaves out an inverter whose output drives
+nothing, so bank 0 hangs on the level-6 net beside it like the other banks.
+Hold at FF on its pins is repaired after the tree and passes in sign-off.
+
+The own clock check on run R8's routed and extracted database gives the
+figures below, over the register clock pins and the 13 macro clock pins.
+
+==========  ======  ==================  ==================
+Clock       Corner  After the tree      Routed
+                    insertion / skew    insertion / skew
+==========  ======  ==================  ==================
+core_clk    SS      314.3 / 43.4        289.3 / 39.1
+core_clk    TT      241.8 / 36.2        222.8 / 32.1
+core_clk    FF      201.3 / 31.9        185.8 / 27.8
+cfg_clk     SS      297.7 / 9.9         292.7 / 11.1
+cfg_clk     TT      221.7 / 10.2        221.4 / 14.3
+cfg_clk     FF      179.6 / 11.4        181.2 / 16.4
+==========  ======  ==================  ==================
+
+core_clk's skew over registers and macro clock pins is 39.1 ps at SS,
+within the 50 ps aim (58.2 ps in release 1.2), and both clocks stay under
+the 350 ps and 80 ps limits at every corner. No useful skew is used (design
+review, DR-27). The port registers lie within 13.7 ps of the mean arrival on
+core_clk and 9.9 ps on cfg_clk at every corner, within the sign-off clocks
+check's 45.5 ps and 90.9 ps at 1.1 GHz.

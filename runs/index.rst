@@ -28,6 +28,9 @@ E2     1fdbf51    spare ECO, PASS     +44.4    0      +8.0    n/a       0      1
 B2     73922eb    RTL bench, 1.1 RTL  n/a      n/a    n/a     n/a       n/a    n/a          `r7_release.rst`
 E3     51fb91a    held ECO route      n/a      n/a    n/a     n/a       0      n/a          `r7_release.rst`
 R7     389a3f7    release 1.2, PASS   +44.4    0      +8.0    n/a       0      18,448       `r7_release.rst`
+R7b    3101cab    release 1.2, PASS   +44.4    0      +8.0    n/a       0      18,448       `r7b_rebuild.rst`
+P2     6a2a7f5    global route        +13.3    0      +3.0    0         n/a    18,584       `p2_trial.rst`
+R8     411cda3    release 2.0, PASS   +52.6    0      +5.2    0         0      18,443       `r8_release.rst`
 =====  =========  ==================  =======  =====  ======  ========  =====  ===========  ==============
 
 (a) one global-routing estimate pass on the placed database, before any
@@ -78,3 +81,16 @@ clean clone on the same build, side by side; it is the release run of 1.2.
 Its slacks and area are the sign-off tool's, and its hold is the worst of
 every mode and corner (FF). Its overflow is not applicable, since only the
 change's nets were routed.
+R7b rebuilt release 1.2 from one commit (3101cab) in a clean clone with
+``make signoff`` and no edit; its slacks and area are the sign-off tool's,
+equal to R7's.
+P2 is the placed trial of the 1.1 GHz grade: release 1.2's RTL built to
+global route at 8 threads with core_clk at 909 ps. Its slacks and area are
+the flow's at 909 ps (setup at SS, hold at FF).
+R8 built release 2.0 from an empty folder in a clean clone at 3685255 (its
+views at 1cead3d after a fix of the SDC writer), committed its Liberty at
+268ebc9, was signed off with ``--record`` at 268ebc9 and with ``--release``
+at 411cda3 at both grades, in the same build; it is the release run of 2.0.
+Its WNS is the 1.1 GHz grade's (+143.6 ps at 1.0 GHz), its slacks and area
+are the sign-off tool's, and its hold is the worst of every mode and corner
+(FF).
