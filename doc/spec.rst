@@ -1676,7 +1676,8 @@ Timing repair may use SLVT cells on setup-critical paths only. Hold
 buffers are RVT, and the hold ECO after routing swaps LVT cells on hold
 paths under the 8 ps margin at FF for RVT, as in section 11.5. Run R8 holds
 61 SLVT cells of 69,219 (0.09%, against the 32% limit of the terminal's
-standby budget): 35 logic cells on the cones of DR-23 and DR-25 and 26 of
+standby budget): 35 logic cells, most of them on the cones of DR-23 and
+DR-25, and 26 of
 the clock tree builder's dummy load inverters. Its leakage is 1.104 mW at
 TT and 1.744 mW at SS (100 C), against 1.107 and 1.725 mW for release 1.2,
 and the macros' typical view gives 1.031 mW of each. The SLVT cells add
