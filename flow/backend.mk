@@ -5,7 +5,7 @@
 
 # Included after flow/flow.mk, whose libraries, stamps and stage runner it uses
 
-BE_THREADS ?= 8
+BE_THREADS ?= $(THREADS)
 BE_OPENROAD := openroad -no_init -no_splash -threads $(BE_THREADS) -exit
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
@@ -22,6 +22,8 @@ GRT_ODB     := $(FLOW_OUT)/grt/rdec_grt.odb
 ROUTE_ODB   := $(FLOW_OUT)/route/rdec_route.odb
 ROUTE_SPEF  := $(FLOW_OUT)/eco/rdec_route.spef
 ECO_ODB     := $(FLOW_OUT)/eco/rdec_eco.odb
+ECO_SPEF    := $(FLOW_OUT)/eco/rdec_eco.spef
+ECO_CHECK   := $(FLOW_OUT)/eco/hold_check.txt
 FILL_ODB    := $(FLOW_OUT)/final/rdec_fill.odb
 FINAL_ODB   := $(FLOW_OUT)/final/rdec_final.odb
 FINAL_DEF   := $(FLOW_OUT)/final/rdec_final.def
@@ -34,7 +36,7 @@ VIEWS_DIR   := $(FLOW_OUT)/views
 cts:   $(CTS_ODB)
 grt:   $(GRT_ODB)
 route: $(ROUTE_ODB)
-eco:   $(ECO_ODB)
+eco:   $(ECO_ODB) $(ECO_CHECK)
 fill:  $(FILL_ODB)
 final: $(FINAL_ODB) $(FINAL_GDS) $(FINAL_V)
 
@@ -58,11 +60,17 @@ export SETUP_MARGIN_PS      := 10
 export HOLD_MARGIN_PS       := 10
 export GRT_HOLD_MARGIN_PS   := 3
 
-# The ECO swaps toward 8 ps of hold at FF, because a flat analysis of the
-# chip can read hold inside a block 4 to 6 ps worse than the block alone
+# The block keeps 8 ps of hold at FF in every mode, because a flat analysis
+# of the chip can read hold inside a block 4 to 6 ps worse than the block
+# alone. The ECO repairs toward 10 ps, since its new wires are estimates until
+# the database is extracted again, and the stage fails on any endpoint that
+# the extracted database then holds under 8 ps.
 export ECO_HOLD_MARGIN_PS   := 8
+export ECO_HOLD_TARGET_PS   := 10
 export ECO_SWAP_SETUP_PS    := 40
 export ECO_SWAP_ROUNDS      := 8
+export ECO_DELAY_CELL       := BUFx2_ASAP7_75t_R
+export ECO_DELAY_PASSES     := 4
 export CTS_CLUSTER_SIZE     := 24
 export CTS_CLUSTER_DIAMETER := 40
 export CTS_MACRO_BUFFER     := BUFx12f_ASAP7_75t_L
@@ -74,8 +82,8 @@ export FILL_CELLS           := $(foreach vt,$(VT_MAP) $(VT_EXTRA) $(VT_FAST),FIL
 CTS_SETTINGS := $(RDEC_CORE_PS) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_MACRO_BUFFER) $(CTS_PORT_BUFFER) \
                 $(DONT_USE_CELLS)
 GRT_SETTINGS := $(RDEC_CORE_PS) $(SETUP_MARGIN_PS) $(GRT_HOLD_MARGIN_PS) $(GRT_ADJUSTMENTS) $(DONT_USE_CELLS)
-ECO_SETTINGS := $(RDEC_CORE_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_SWAP_SETUP_PS) $(ECO_SWAP_ROUNDS) $(GRT_ADJUSTMENTS) \
-                $(DRT_END_ITER) $(DONT_USE_CELLS)
+ECO_SETTINGS := $(RDEC_CORE_PS) $(SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_HOLD_TARGET_PS) $(ECO_SWAP_SETUP_PS) \
+                $(ECO_SWAP_ROUNDS) $(ECO_DELAY_CELL) $(ECO_DELAY_PASSES) $(GRT_ADJUSTMENTS) $(DRT_END_ITER) $(DONT_USE_CELLS)
 BE_COMMON    := $(FUNC_SDC) $(FLOW_DIR)/corners.tcl
 
 # ----------------------------------------------------------------------------
@@ -121,23 +129,62 @@ $(ROUTE_ODB): $(FLOW_OUT)/route/inputs.sha
 # 9. Hold-fix ECO on the routed database (parasitics in a session of their own)
 # ----------------------------------------------------------------------------
 
+TEST_MODES := capture shift
+TEST_SDCS  := $(foreach mode,$(TEST_MODES),flow/sdc/rdec_$(mode).sdc)
+
+# Hold of each mode at FF on an extracted database, a session a mode side by
+# side: $(1) database, $(2) parasitics, $(3) modes, $(4) report name, $(5)
+# listing limit in ps, $(6) 1 to fail on any endpoint under it
+define hold_checks
+	status=0; pids=""; \
+	for mode in $(3); do \
+	  CORNERS="ss ff" BE_THREADS=1 IN_ODB=$(1) IN_SPEF=$(2) MODE=$$mode MODE_SDC=flow/sdc/rdec_$$mode.sdc \
+	  LIST_UNDER_PS=$(5) FAIL_UNDER=$(6) OUT_REPORT=$(FLOW_OUT)/eco/$(4)_$$mode.txt \
+	    openroad -no_init -no_splash -threads 1 -exit $(FLOW_DIR)/hold_check.tcl \
+	    > $(LOG_DIR)/$(4)_$$mode.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for mode in $(3); do \
+	  grep -q "^hold_check: " $(LOG_DIR)/$(4)_$$mode.log || { tail -20 $(LOG_DIR)/$(4)_$$mode.log; status=1; }; \
+	done; \
+	exit $$status
+endef
+
 $(FLOW_OUT)/eco/inputs.sha: $(ROUTE_ODB) FORCE
-	$(call stamp,$(ROUTE_ODB) $(BE_COMMON) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl,"$(ECO_SETTINGS)")
+	$(call stamp,$(ROUTE_ODB) $(BE_COMMON) $(TEST_SDCS) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/hold_check.tcl \
+	  $(FLOW_DIR)/eco.tcl,"$(ECO_SETTINGS)")
 
 $(ECO_ODB): $(FLOW_OUT)/eco/inputs.sha
 	@mkdir -p $(dir $@)
 	$(call run_stage,eco_extract,\
 	  IN_ODB=$(ROUTE_ODB) OUT_SPEF=$(ROUTE_SPEF) \
 	    $(BE_OPENROAD) $(FLOW_DIR)/extract.tcl)
+	$(call run_stage,eco_modes,$(call hold_checks,$(ROUTE_ODB),$(ROUTE_SPEF),$(TEST_MODES),hold_route,$(ECO_HOLD_TARGET_PS),0))
 	$(call run_stage,eco,\
 	  CORNERS="ss ff" IN_ODB=$(ROUTE_ODB) IN_SPEF=$(ROUTE_SPEF) OUT_ODB=$@ REPORT_DIR=$(dir $@) \
+	  MODE_LISTS="$(foreach mode,$(TEST_MODES),$(FLOW_OUT)/eco/hold_route_$(mode).txt)" \
 	    $(BE_OPENROAD) $(FLOW_DIR)/eco.tcl)
+
+# Every mode on the ECO's own extraction. The lists of endpoints under the
+# margin are printed, and the stage fails unless each is empty.
+$(ECO_CHECK): $(ECO_ODB)
+	$(call run_stage,eco_check_extract,\
+	  IN_ODB=$(ECO_ODB) OUT_SPEF=$(ECO_SPEF) \
+	    $(BE_OPENROAD) $(FLOW_DIR)/extract.tcl)
+	@start=$$(date +%s); \
+	( $(call hold_checks,$(ECO_ODB),$(ECO_SPEF),$(MODES),hold_eco,$(ECO_HOLD_MARGIN_PS),1) ); status=$$?; \
+	printf '%-16s %6d s  exit %d\n' eco_check $$(( $$(date +%s) - start )) $$status | tee -a $(LOG_DIR)/times.txt; \
+	cat $(foreach mode,$(MODES),$(FLOW_OUT)/eco/hold_eco_$(mode).txt) > $@.tmp; \
+	cat $@.tmp; \
+	if [ $$status -ne 0 ]; then rm -f $@.tmp; echo "eco_check: FAIL hold or electrical limits, lists above"; exit 1; fi; \
+	mv $@.tmp $@
 
 # ----------------------------------------------------------------------------
 # 10. Fill, final database, GDS
 # ----------------------------------------------------------------------------
 
-$(FLOW_OUT)/final/fill.sha: $(ECO_ODB) FORCE
+$(FLOW_OUT)/final/fill.sha: $(ECO_ODB) $(ECO_CHECK) FORCE
 	$(call stamp,$(ECO_ODB) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/fill.tcl,"$(FILL_CELLS)")
 
 $(FILL_ODB): $(FLOW_OUT)/final/fill.sha

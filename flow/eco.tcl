@@ -8,10 +8,11 @@
 #      regular-Vt twin, which has the same footprint and pins, so the routing
 #      stays as it is. A cell is swapped only where its slow-corner setup
 #      slack leaves ECO_SWAP_SETUP_PS.
-#   2. Only if the swaps left hold endpoints below zero, or the routed wires
-#      broke a slew or capacitance limit: the violating nets' drivers upsized
-#      and repair_timing -hold, legalization of new and resized cells alone,
-#      and an incremental route of the nets that they touch.
+#   2. Delay for every endpoint that the swaps left under the target, in this
+#      session's mode or in a test mode's list, and drivers upsized where the
+#      routed wires broke a slew or capacitance limit. Then legalization of
+#      new and resized cells alone, and an incremental route of the nets that
+#      they touch.
 
 source $::env(FLOW_DIR)/corners.tcl
 set ::clock_tree_built 1
@@ -19,7 +20,7 @@ read_flow_sdc
 set reports $::env(REPORT_DIR)
 set block [ord::get_db_block]
 set db [ord::get_db]
-set margin $::env(ECO_HOLD_MARGIN_PS)
+set target $::env(ECO_HOLD_TARGET_PS)
 
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-M7 -clock M4-M6
@@ -45,10 +46,68 @@ proc path_text {path_end} {
 }
 
 set out [open $reports/eco_hold_before.txt w]
-foreach path_end [hold_ends $margin] {
+foreach path_end [hold_ends $target] {
     puts $out [path_text $path_end]
 }
 close $out
+
+# ----------------------------------------------------------------------------
+# Endpoints that the test modes hold under the target
+# ----------------------------------------------------------------------------
+
+# This session times the func mode with scan_en free. The capture and shift
+# modes were timed on the same parasitics, a session each (hold_check.tcl),
+# and their lists give what each endpoint lacks. Repair here is seen only as
+# the gain in this mode's slack at the same pin, since a delay right before
+# the pin moves every path into it alike.
+proc endpoint_pin {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+        error "endpoint $name of a mode list is not in the design"
+    }
+    return $pin
+}
+
+proc endpoint_hold {name} {
+    set slack [get_property [endpoint_pin $name] slack_min]
+    return [expr {$slack eq "" ? 1e6 : $slack}]
+}
+
+set mode_needs [dict create]
+foreach file_name $::env(MODE_LISTS) {
+    set in [open $file_name]
+    foreach line [split [read $in] \n] {
+        if {![regexp {^(\S+)\s+(-?[0-9.]+) ps\s+(\S+)$} $line -> mode slack name]} continue
+        set need [expr {$target - $slack}]
+        if {![dict exists $mode_needs $name] || $need > [lindex [dict get $mode_needs $name] 0]} {
+            dict set mode_needs $name [list $need [endpoint_hold $name]]
+        }
+    }
+    close $in
+}
+puts "eco: [dict size $mode_needs] endpoints under $target ps in the test modes' lists"
+
+# What each endpoint still lacks: this mode's own shortfall, or a test mode's
+# less the gain seen here since the start
+proc endpoint_needs {} {
+    set needs [dict create]
+    foreach path_end [hold_ends $::target] {
+        set name [get_full_name [get_property $path_end endpoint]]
+        dict set needs $name [expr {$::target - [get_property $path_end slack]}]
+    }
+    dict for {name entry} $::mode_needs {
+        lassign $entry need start
+        set need [expr {$need - ([endpoint_hold $name] - $start)}]
+        if {$need <= 0} continue
+        if {![dict exists $needs $name] || $need > [dict get $needs $name]} {
+            dict set needs $name $need
+        }
+    }
+    return $needs
+}
 
 # ----------------------------------------------------------------------------
 # Round 1: threshold-voltage swap
@@ -128,7 +187,7 @@ proc swap_candidate {pin_names} {
 set swaps {}
 for {set round 1} {$round <= $::env(ECO_SWAP_ROUNDS)} {incr round} {
     set paths {}
-    foreach path_end [hold_ends $margin] {
+    foreach path_end [hold_ends $target] {
         lappend paths [path_output_pins $path_end]
     }
     if {[llength $paths] == 0} break
@@ -144,7 +203,7 @@ for {set round 1} {$round <= $::env(ECO_SWAP_ROUNDS)} {incr round} {
         $inst swapMaster $twin
         lappend swaps [format "%-60s %-28s -> %s" $name $from [$twin getName]]
     }
-    puts "eco swap round $round: [llength $paths] endpoints under $margin ps, [dict size $chosen] cells swapped"
+    puts "eco swap round $round: [llength $paths] endpoints under $target ps, [dict size $chosen] cells swapped"
     if {[dict size $chosen] == 0} break
 
     # The timer's incremental update after a swap once left the scan input
@@ -180,7 +239,7 @@ check_worst_slack swap
 report_corner_slack swap
 
 # ----------------------------------------------------------------------------
-# Round 2: hold buffers and electrical repair for what the swaps left
+# Round 2: delay and electrical repair for what the swaps left
 # ----------------------------------------------------------------------------
 
 # Drivers of the nets with a slew or capacitance violation at any corner
@@ -228,12 +287,48 @@ proc next_drive {master} {
     return $best
 }
 
-set left [hold_ends 0]
+set needs [endpoint_needs]
 set slews [sta::max_slew_violation_count]
 set caps [sta::max_capacitance_violation_count]
-puts "eco: [llength $left] endpoints below 0 ps after the swaps, $slews slew and $caps capacitance violations"
+puts "eco: [dict size $needs] endpoints under $target ps after the swaps, $slews slew and $caps capacitance violations"
 
-if {[llength $left] > 0 || $slews > 0 || $caps > 0} {
+# One delay buffer a pass straight before each endpoint pin that still lacks
+# delay, placed on its cell. Only an endpoint with at least ECO_SWAP_SETUP_PS
+# of setup slack at SS takes one; a BUFx2 there costs far less.
+set delay_cell [lindex [get_lib_cells */$::env(ECO_DELAY_CELL)] 0]
+set delay_index 0
+set delays {}
+proc delay_pass {needs} {
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set count 0
+    dict for {name need} $needs {
+        set pin [endpoint_pin $name]
+        set setup [get_property $pin slack_max]
+        if {$setup eq "" || $setup < $::env(ECO_SWAP_SETUP_PS)} {
+            puts [format "eco delay: %s lacks %.2f ps, setup slack %s ps leaves no room" $name $need $setup]
+            continue
+        }
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell ne ""} {
+            lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+        } else {
+            set box [[[ord::get_db_block] findBTerm $name] getBBox]
+            set x [$box xMin]
+            set y [$box yMin]
+        }
+        set buffer_name eco_delay_$::delay_index
+        insert_buffer -buffer_cell $::delay_cell -load_pins $pin \
+            -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+            -buffer_name $buffer_name -net_name eco_delay_net_$::delay_index
+        lappend ::delays [format "%-24s %8.2f ps  %s" $buffer_name $need $name]
+        incr ::delay_index
+        incr count
+    }
+    sta::delays_invalid
+    return $count
+}
+
+if {[dict size $needs] > 0 || $slews > 0 || $caps > 0} {
     set masters [dict create]
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -257,15 +352,30 @@ if {[llength $left] > 0 || $slews > 0 || $caps > 0} {
             $inst swapMaster $stronger
         }
         sta::delays_invalid
-        set left [hold_ends 0]
-        puts "eco: [llength $left] endpoints below 0 ps after the upsizing"
+        set needs [endpoint_needs]
+        puts "eco: [dict size $needs] endpoints under $target ps after the upsizing"
     }
-    if {[llength $left] > 0} {
+
+    # The repair sees this mode only; the test modes' endpoints that it leaves
+    # short, and those where it stops (RSZ-0064), take delay buffers below
+    if {[llength [hold_ends $target]] > 0} {
         repair_timing -hold \
-            -hold_margin $margin \
+            -hold_margin $target \
+            -setup_margin $::env(SETUP_MARGIN_PS) \
             -max_buffer_percent 1 \
             -verbose
+        sta::delays_invalid
     }
+    for {set pass 1} {$pass <= $::env(ECO_DELAY_PASSES)} {incr pass} {
+        set needs [endpoint_needs]
+        if {[dict size $needs] == 0} break
+        set count [delay_pass $needs]
+        puts "eco delay pass $pass: [dict size $needs] endpoints under $target ps, $count delay buffers"
+        if {$count == 0} break
+    }
+    set out [open $reports/eco_delays.txt w]
+    puts $out [join $delays \n]
+    close $out
 
     # Legalize new and resized cells only
     set added {}
@@ -330,7 +440,7 @@ sta::delays_invalid
 check_worst_slack eco
 report_corner_slack eco
 set out [open $reports/eco_hold_after.txt w]
-foreach path_end [hold_ends $margin] {
+foreach path_end [hold_ends $target] {
     puts $out [path_text $path_end]
 }
 close $out

@@ -73,8 +73,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_design.rpt
 
-# The hold margin is smaller here than after the tree: with full margin a
-# few scan-input endpoints sat at the margin and repair spun on them
+# The hold margin is smaller here than after the tree. At 12 ps on release
+# 2.0's tree, 1,594 endpoints were under it, and repair had added 1,330
+# buffers while one scan input (u_llr_window.g_slot[1].word_q[90]/SI) stayed
+# at 6.8 ps throughout. At 3 ps it adds about 40, and the hold ECO after
+# routing takes the block to its 8 ps margin with Vt swaps and a few delay
+# buffers.
 estimate_parasitics -global_routing
 repair_timing -setup -hold \
     -setup_margin $::env(SETUP_MARGIN_PS) \
