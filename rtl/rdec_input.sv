@@ -266,13 +266,28 @@ module rdec_input
   // Dropped beats
   // --------------------------------------------------------------------------
 
+  // A beat dropped at core_clk edge t is counted at t + 1, as the output
+  // unit's event toggles count a status beat the cycle after it transfers.
+  // A drop at the edge that coincides with R2 of cfg_rst_n, the last edge at
+  // which the synchronized cfg reset is still low, so reaches the count after
+  // the reset, as the Interface specification, section 6, has it.
+  logic drop_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_q <= 1'b0;
+    end else begin
+      drop_q <= drop;
+    end
+  end
+
   // Sampled directly by the cfg_clk counters, which add the difference every
   // cfg_clk cycle. It is cleared by the cfg reset and kept through a core
   // reset, so the difference never jumps.
   always_ff @(posedge clk) begin
     if (!cfg_rst_n) begin
       discard_count_q <= 2'd0;
-    end else if (drop) begin
+    end else if (drop_q) begin
       discard_count_q <= discard_count_q + 2'd1;
     end
   end
