@@ -13,14 +13,6 @@ set strict [expr {[info exists ::env(FAIL_UNDER)] && $::env(FAIL_UNDER)}]
 
 read_sdc $::env(MODE_SDC)
 
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which
-# leaves every gated register untimed in the test modes. The SE pins are set
-# to 0 here, so the clock passes on the enable as it does in the func mode.
-set gate_tests [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*"] -filter "name == SE"]
-if {[llength $gate_tests] > 0} {
-    set_case_analysis 0 $gate_tests
-}
-
 foreach corner $::corners {
     read_spef -corner $corner $::env(IN_SPEF)
 }

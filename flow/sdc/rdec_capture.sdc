@@ -30,6 +30,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# test_mode holds the SE pin of every integrated clock gate at 1, and OpenSTA
+# then passes no clock edge through the gate, which would leave every
+# register and macro clock pin behind an rdec_clock_gate untimed in this
+# mode. SE is held at 0 instead, so that the clock reaches those sinks
+# through the gate's CLK to GCLK arc, the arc that it takes in test mode, and
+# they are timed like every other register.
+set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"]
+
 # ----------------------------------------------------------------------------
 # Drivers, loads and derates
 # ----------------------------------------------------------------------------
