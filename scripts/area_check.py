@@ -11,8 +11,9 @@ import odb
 
 parser = argparse.ArgumentParser()
 parser.add_argument("database", help="routed database (.odb); an unrouted one gives the figure only")
-parser.add_argument("--target-pct", type=float, default=54.0)
-parser.add_argument("--tolerance-pct", type=float, default=2.0)
+# The Specification's utilization target, section 15.1: 53 to 55 %
+parser.add_argument("--min-pct", type=float, default=53.0)
+parser.add_argument("--max-pct", type=float, default=55.0)
 parser.add_argument("--judge", action="store_true", help="judge utilization before routing too")
 args = parser.parse_args()
 
@@ -83,11 +84,11 @@ print(f"  stage       {'routed' if routed else 'not routed'}")
 faults = []
 if unplaced:
     faults.append(f"{unplaced} instances not placed")
-low, high = args.target_pct - args.tolerance_pct, args.target_pct + args.tolerance_pct
+low, high = args.min_pct, args.max_pct
 if (routed or args.judge) and not low <= utilization <= high:
     faults.append(f"utilization outside {low:g} to {high:g} %")
 
-figure = f"utilization {utilization:.2f} % (target {args.target_pct:g} %), aspect {aspect:.4f} (judged by signoff)"
+figure = f"utilization {utilization:.2f} % (target {low:g} to {high:g} %), aspect {aspect:.4f} (judged by signoff)"
 if not routed and not args.judge:
     figure += ", utilization informational before routing"
 if faults:

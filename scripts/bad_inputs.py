@@ -114,4 +114,31 @@ for index in range(20):
     inst.findITerm("CLK").connect(clocks["core_clk" if index < 18 else "cfg_clk"])
 odb.write_db(db, os.path.join(folder, "square_untreed.odb"))
 
+# ----------------------------------------------------------------------------
+# Layout: cells over 55 % of the core, inside the old 52 to 56 % window
+# ----------------------------------------------------------------------------
+
+db = odb.dbDatabase.create()
+odb.read_lef(db, os.path.join(PLATFORM, "lef", "asap7_tech_1x_201209.lef"))
+library = odb.read_lef(db, os.path.join(PLATFORM, "lef", "asap7sc7p5t_28_L_1x_220121a.lef"))
+chip = odb.dbChip_create(db, db.getTech())
+block = odb.dbBlock_create(chip, "rdec")
+dbu = block.getDbUnitsPerMicron()
+block.setDieArea(odb.Rect(0, 0, 40 * dbu, 40 * dbu))
+block.setCoreArea(odb.Rect(2 * dbu, 2 * dbu, 38 * dbu, 38 * dbu))
+core_area = 36.0 * 36.0
+buffer = library.findMaster("BUFx2_ASAP7_75t_L")
+size = buffer.getWidth() * buffer.getHeight() / dbu / dbu
+count = round(0.555 * core_area / size)
+utilization = 100.0 * count * size / core_area
+if not 55.2 <= utilization <= 55.8:
+    sys.exit(f"bad_inputs: utilization_55_5.odb would hold {utilization:.2f} %")
+per_row = int(36 * dbu // buffer.getWidth())
+for index in range(count):
+    inst = odb.dbInst_create(block, buffer, f"cell_{index}")
+    inst.setLocation(2 * dbu + (index % per_row) * buffer.getWidth(),
+                     2 * dbu + (index // per_row) * buffer.getHeight())
+    inst.setPlacementStatus("PLACED")
+odb.write_db(db, os.path.join(folder, "utilization_55_5.odb"))
+
 print(f"bad inputs written to {folder}")

@@ -61,7 +61,7 @@ check-clocks:
 	exit $$failed
 
 check-area:
-	$(CHECK_ODB_PYTHON) scripts/area_check.py $(CHECK_FINAL)
+	$(CHECK_ODB_PYTHON) scripts/area_check.py --min-pct 53 --max-pct 55 $(CHECK_FINAL)
 
 check-vt:
 	$(PYTHON) scripts/vt_share.py $(CHECK_FINAL) --scratch $(CHECK_OUT)/vt
@@ -112,6 +112,7 @@ own-checks-fail:
 	$(call expect_fail,xprop-no-reset,$(PYTHON) scripts/four_state_sim.py $(BAD)/valid_without_reset.v --scratch $(BAD)/xprop)
 	$(call expect_fail,clocks-no-tree,CLOCK_ODB=$(BAD)/square_untreed.odb CLOCK_CORNER=SS CLOCK_SDC=$(CHECK_SDC) CLOCK_SCRATCH=$(BAD)/clocks $(CHECK_OPENROAD) scripts/clock_check.tcl)
 	$(call expect_fail,area-square,$(CHECK_ODB_PYTHON) scripts/area_check.py --judge $(BAD)/square_untreed.odb)
+	$(call expect_fail,area-over-target,$(CHECK_ODB_PYTHON) scripts/area_check.py --min-pct 53 --max-pct 55 --judge $(BAD)/utilization_55_5.odb)
 	$(call expect_fail,vt-slvt-heavy,$(PYTHON) scripts/vt_share.py $(BAD)/slvt_heavy.v)
 	$(call expect_fail,vt-garbled,$(PYTHON) scripts/vt_share.py $(BAD)/garbled.v)
 	$(call expect_fail,fanout-wide,$(PYTHON) scripts/fanout_check.py $(BAD)/wide_fanout.v --scratch $(BAD)/fanout)
