@@ -843,6 +843,41 @@ def reset_edge():
     return s
 
 
+def cfg_reset_drop():
+    s = Scenario("cfg_reset_drop", "beat dropped while discarding at R2 of cfg_rst_n and one core edge either side, "
+                 "from every 2-bit drop count", 113)
+    cfg = model.Config(iter_limit=1, early_stop=False)
+    s.configure(cfg)
+    s.frame(2160, cfg, 4.0)
+    s.counters()
+
+    # The reset item returns at the drive point after A1, so a beat presented
+    # after a stream delay of n transfers at core edge A1 + n + 1. A cfg reset
+    # held for four cfg edges has R2 at core edge A1 + 10.
+    length = 4
+    at_r2 = 2 * (length + 1) - 1
+    for shift, counted in ((-1, 0), (0, 1), (1, 1)):
+        for start in range(4):
+            where = {-1: "one core edge before R2", 0: "at R2", 1: "one core edge after R2"}[shift]
+            s.comment(f"drop count {start} when the cfg reset comes, beat {where}")
+            s.sync()
+            s.reset("core", "now", 0, 0, 2, "mid")
+            s.abort()
+            dropped = (start - s.discarded) % 4
+            s.inputs(s.llr_beats(dropped, last=False))
+            s.discarded += dropped
+            s.counters()
+
+            s.reset("cfg", "now", 0, 0, length, "mid")
+            s.cleared()
+            s.delay("s", at_r2 + shift)
+            s.inputs(s.llr_beats(1, last=False))
+            s.discarded += counted
+            s.counters()
+    s.finish()
+    return s
+
+
 RUNS = [
     workload,
     rate_mix,
@@ -856,6 +891,7 @@ RUNS = [
     event_parity,
     zero_llr,
     reset_edge,
+    cfg_reset_drop,
 ]
 
 
