@@ -20,6 +20,18 @@ name = "fakeram7_256x256"
 name = "fakeram_256x128"
 
 # ----------------------------------------------------------------------------
+# Bench runs beyond the twelve of design.json
+# ----------------------------------------------------------------------------
+
+# The design check allows twelve bench runs, and the twelve locked cases fill
+# them, so this run of the same testbench counts in coverage and mutants,
+# whose runs must all pass with no mutant on; a release run leaves it out.
+[[extra_bench]]
+top      = "rdec_tb"
+files    = ["tb/rdec_tb.sv"]
+plusargs = ["+test=cfg_reset_drop"]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
