@@ -96,10 +96,10 @@ core_rst_n resets the core_clk domain and cfg_rst_n the cfg_clk domain. Both
 are active low and may be asserted and released at any time, independently of
 each other. Each is synchronized inside the block on assertion and on release,
 so the clocks must run while a reset is asserted, and a reset must stay low for
-at least two cycles of its clock. A reset takes effect at the third rising edge
-of its clock after the port is sampled low, and the first transfer after release
-can complete at the third edge after the port is sampled high. The Interface
-specification, section 7, gives the edge-by-edge outcome at every port.
+at least two cycles of its clock. The logic takes its reset values at A3 and
+the first transfer after release can complete at R3, as the Interface
+specification, section 7.1, defines them. Its section 7 gives the edge-by-edge
+outcome at every port.
 
 At power-up both resets are asserted with both clocks running, in either order.
 After release the block behaves as follows.

@@ -131,6 +131,11 @@ DISCARD    1, whatever CTRL.enable is             a header-marked beat is taken 
                                                   a header, any other is dropped
 =========  =====================================  =================================
 
+In IDLE, s_llr_tready follows a write of CTRL.enable from the second core_clk
+edge after the write is done, so a header beat taken at the first edge waits
+in HEADER. After a status beat, the next header can transfer at the fourth
+edge.
+
 A header beat taken in IDLE or DISCARD moves the unit to HEADER. The header is
 checked and accepted once CTRL.enable is 1 and the core is idle. Acceptance
 takes the configuration copy (section 5.4) and starts LOAD, or ends the frame
@@ -193,7 +198,9 @@ Code   Name            Case and outcome
                        and seed. Found during the first iteration, after the
                        load, and decoding is abandoned.
 5      abort           sent once after every core_rst_n reset, before any
-                       other beat, with every other field 0
+                       other beat, with every other field 0. An abort beat
+                       that has not transferred by A2 of another core reset
+                       is dropped, so one abort beat follows the last reset.
 =====  ==============  ========================================================
 
 Codes 1 to 4 come only in the status beat of a frame, and code 5 only in the
@@ -304,7 +311,8 @@ beat that follows a core_rst_n reset is not counted as an error. DISCARDED
 counts dropped input beats. The three counters wrap at 2^32, are cleared only
 by cfg_rst_n, and keep their values through a core_rst_n reset. An event is
 counted within two cfg_clk cycles of its transfer, and events during a
-cfg_rst_n reset are not counted.
+cfg_rst_n reset are not counted. STATUS follows its events within the same
+window.
 
 REVISION reads 0x0000_0102 from release 1.2 on. The value names the
 revision of the function (register map and counting rules), not the layout
@@ -325,7 +333,9 @@ When the core accepts a header it copies CTRL.early_stop, ITER_LIMIT, OFFSET
 and the whole partition table. A frame decodes with its copy only, so a write
 during a frame takes effect from the next accepted header. The copy is taken
 one core_clk cycle after the decision to accept, and the decision needs
-CTRL.enable at 1 in that cycle.
+CTRL.enable at 1 in that cycle. With the enable set and the core idle, the
+decision falls at the second core_clk edge after the header beat (later while
+the header waits), and a write done at or before that edge is in the copy.
 
 6. Requests that meet
 =====================
@@ -439,7 +449,8 @@ The outcome of each reset alone is listed below.
    * - s_llr_* ports
      - tready low until R2. The unit then discards (section 4.2) with tready
        high, and the first beat can transfer at R3.
-     - unaffected, except that no header is accepted while CTRL.enable is 0
+     - unaffected, except that no header is accepted while CTRL.enable is 0,
+       which the core sees from just after A2
    * - m_dec_* ports
      - tvalid low until R2. The abort beat is valid from just after R3 and can
        transfer at R4, ahead of any other beat.

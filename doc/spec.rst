@@ -41,7 +41,7 @@ core_clk, cfg_clk                           1.0 GHz, 500 MHz (2:1); 1.1      10.
                                             grade
 Loop latency, read edge to write edge       11 cycles (LT), 13 (precode)     5.2
 Iteration at rate 0.35, default table       374 cycles (N_R = 24)            8.2
-Frame at rate 0.35, 20 iterations           7,953 cycles, 217.2 Mb/s (B1)    8.4
+Frame at rate 0.35, 20 iterations           7,957 cycles, 217.2 Mb/s (B1)    8.4
 Synthesized cells, flops                    68,218, 13,592 (R4)              12
 Die outline                                 231.66 x 154.44 um (R4)          11.1
 Utilization, routed                         54.2%, target 54% (R4)           11.1
@@ -560,16 +560,18 @@ Load done to the first issue                           2
 Decoding, 20 x 374                                     7,480
 Output, 18 block columns in 9 pairs of 24 reads,       about 230
 27 data beats and the status beat
-Return to idle                                         about 2
-Total                                                  about 7,950
+Status beat to the next header beat                    4
+Total                                                  about 7,955
 =====================================================  ============
 
 The frame carries 1,728 information bits, so the throughput at 1.0 GHz is
-1,728 / 7,950 ns = 217 Mb/s. With 400-cycle iterations the frame takes about
+1,728 / 7,955 ns = 217 Mb/s. With 400-cycle iterations the frame takes about
 8,470 cycles and 204 Mb/s. The 200 Mb/s target holds while an iteration takes
 at most (1,728 / 0.2 - 470) / 20 = 408 cycles. The testbench's workload run
 measures the figure (``FIGURE throughput_mbps``). In run B1 it decoded three
-such frames back to back in 7,953 cycles each, which gives 217.2 Mb/s.
+such frames back to back, one every 7,957 cycles, of which 7,953 run from a
+header beat to its status beat. The 5,184 bits over the 23,867 cycles from the
+first header beat to the last status beat give 217.2 Mb/s.
 
 9. Frame sequence
 =================
@@ -1332,7 +1334,7 @@ Its results on the RTL (run B1, and the runs since) are listed below.
 Check                                  Result
 =====================================  ==========================================
 Testbench runs                         12 of 12 pass
-Throughput, workload run               217.2 Mb/s, 7,953 cycles a frame
+Throughput, workload run               217.2 Mb/s, a frame every 7,957 cycles
 Loop latency                           11 cycles (LT), 13 (precode), no other
                                        latency recorded
 Coverage                               passed
