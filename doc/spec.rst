@@ -612,7 +612,11 @@ level or a toggle held for at least two core cycles, because a one-cycle pulse
 on a core edge between two cfg_clk edges would never be sampled. Configuration
 passes from cfg_clk to core_clk as levels, which the core reads when it accepts
 a header. The dropped-beat count crosses as a 2-bit count that changes by at
-most two between cfg_clk edges.
+most two between cfg_clk edges. A dropped beat and a status beat each reach
+their count or toggle one core_clk cycle after they transfer, so an event at
+the edge of R2 of cfg_rst_n, where the synchronized reset is still low, lands
+after the reset and is counted, as the Interface specification, section 6,
+requires.
 
 10.2 Resets
 -----------
