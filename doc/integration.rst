@@ -530,6 +530,15 @@ section 1.3 is written in it as a number. Each input delay is the budget plus
 that mean, and each output delay the budget less it, so that the budgets keep
 their meaning with an ideal clock edge at the ports.
 
+The capture and shift files hold the SE pin of every integrated clock gate at
+0 by case analysis, with the reason beside the setting. test_mode holds SE at
+1 in the layout, and OpenSTA then passes no clock edge through the gate, which
+would leave every register and macro clock pin behind a clock gate untimed in
+the test modes. With SE at 0 the clock reaches them through the gate's CLK to
+GCLK arc, the arc that it takes in test mode, so every register of the block
+is timed in both test modes. A timer that warns of a case value against the
+propagated constant on those pins can take the warning as expected.
+
 The kit has one extraction rule set, so the two SPEF files hold the same
 parasitics. The GDS and the SPEF files record the time at which they were
 written, so their SHA-256 changes from one build to the next.
