@@ -8,7 +8,7 @@ Integration Notes
 
 RDEC is placed in the chip as one hard macro of 231.66 x 154.44 um on ASAP7,
 with one supply, two clocks and 343 signal pins. Every figure below comes from
-run R8, the release run of 2.0 (RDEC runs, section 1), unless another run is
+run R9, the release run of 2.1 (RDEC runs, section 1), unless another run is
 named.
 
 1. Clocks
@@ -55,8 +55,8 @@ figures at SS and FF.
 Clock       SS, ps              TT, ps              FF, ps
             insertion / skew    insertion / skew    insertion / skew
 ==========  ==================  ==================  ==================
-core_clk    289.3 / 39.1        222.8 / 32.1        185.8 / 27.8
-cfg_clk     292.7 / 11.1        221.4 / 14.3        181.2 / 16.4
+core_clk    281.7 / 33.4        218.4 / 28.2        182.8 / 25.5
+cfg_clk     294.7 / 15.0        217.4 / 11.2        176.8 / 13.1
 ==========  ==================  ==================  ==================
 
 The figures cover the register clock pins and all 13 macro clock pins. The
@@ -70,7 +70,7 @@ grades.
 ----------------
 
 The port budgets of section 3 count from the mean clock arrival at the
-block's registers. The mean is taken over the clock pins of all 13,652
+block's registers. The mean is taken over the clock pins of all 13,653
 registers, the 60 spare flops among them, with the macros and the clock gates
 left out, and each arrival lies
 midway between its early and its late figure. The sign-off timing measures the
@@ -80,8 +80,8 @@ at SS and FF. The means are listed below.
 ==========  ========  ========  ========
 Clock       SS, ps    TT, ps    FF, ps
 ==========  ========  ========  ========
-core_clk    271.6     208.0     172.4
-cfg_clk     285.9     212.2     170.5
+core_clk    263.5     202.9     168.8
+cfg_clk     285.9     211.8     169.8
 ==========  ========  ========  ========
 
 The delivered constraints of section 7 carry these values as numbers.
@@ -310,12 +310,15 @@ Release    REVISION       ERRORS counts
 =========  =============  ======================================================
 1.0, 1.1   0 (unmapped)   status beats with codes 1 to 5, the abort beat after
                           every core_rst_n reset included
-1.2, 2.0   0x0000_0102    status beats with codes 1 to 4. The abort beat counts
+1.2, 2.x   0x0000_0102    status beats with codes 1 to 4. The abort beat counts
                           in FRAMES only.
 =========  =============  ======================================================
 
 Release 2.0 changes only the layout and adds the 1.1 GHz grade, so software
 sees release 1.2's register map, counting rules and REVISION at either grade.
+Release 2.1 keeps them too. It counts in DISCARDED a beat dropped at the
+core_clk edge of R2 of cfg_rst_n, as the Interface specification, section 6,
+states; earlier releases miss that one beat.
 With release 1.2, ERRORS / FRAMES is the share of frames lost to input errors
 and capacity, apart from the abort beats, whose number is that of the core
 resets. On releases 1.0 and 1.1 software subtracts its own count of core
@@ -364,11 +367,11 @@ frames at rate 0.35 back to back, 20 iterations, early stop off), at TT
 Part                                  1.0 GHz   1.1 GHz   Basis
                                       mW        mW
 ====================================  ========  ========  ==========
-Standard cells, clock tree            8.3       9.1       measured
-Standard cells, other                 37.4      41.1      measured
+Standard cells, clock tree            8.4       9.2       measured
+Standard cells, other                 37.3      41.0      measured
 Macros, from their typical view       36.5      40.0      estimate
 Macros, stated figures                36.0      36.0      estimate
-Total                                 118.1     126.1
+Total                                 118.2     126.2
 ====================================  ========  ========  ==========
 
 The clock tree row counts the tree's buffers and load inverters; the other
@@ -381,7 +384,7 @@ therefore an estimate. The stated figures are given for the 1.0 GHz block,
 and sign-off at 1.1 GHz adds them unscaled; scaled by 1.1 they would add
 3.6 mW more (about 129.8 mW in all). Leakage is 1.1 mW of the total at TT,
 of which the macros' typical views give 1.03 mW (an estimate) and the
-standard cells 0.073 mW, 0.001 mW of it the 61 SLVT cells.
+standard cells 0.072 mW, under 0.001 mW of it the 44 SLVT cells.
 
 5.3 Static IR drop
 ------------------
@@ -395,9 +398,9 @@ pins, and the drop of the chip grid above those pins add, so the two share the
 Grade    Rail    Drop    mV      Worst place              Left for the chip grid
 =======  ======  ======  ======  =======================  ==========================
 1.0 GHz  VDD     1.57%   11.0    posterior bank 2         1.43% (10.0 mV)
-1.0 GHz  VSS     1.44%   10.1    posterior bank 3         1.56% (10.9 mV)
+1.0 GHz  VSS     1.44%   10.1    posterior bank 2         1.56% (10.9 mV)
 1.1 GHz  VDD     1.67%   11.7    posterior bank 2         1.33% (9.3 mV)
-1.1 GHz  VSS     1.54%   10.8    posterior bank 3         1.46% (10.2 mV)
+1.1 GHz  VSS     1.54%   10.8    posterior bank 2         1.46% (10.2 mV)
 =======  ======  ======  ======  =======================  ==========================
 
 All drops rest on the macros' estimated power and are estimates. With the
@@ -413,19 +416,18 @@ Specification, section 11.3, derives the grid.
 The block uses M1 to M7. Its signals are routed on M2 to M7, with M1 holding
 only cell pins and the supply rails, and its supply grid uses M1, M2, M5, M6
 and M7, with the macros' own M4 stripes. The signal wire on each layer is
-listed below for run R6. Run R8 routed 471,436 um of signal wire in all
-(474,652 um in R7) on the same layers and was not split by layer.
+listed below, 474,557 um in all (run R8: 471,436 um).
 
 =======  ===========  ======================================
 Layer    Signal, um   Supply
 =======  ===========  ======================================
 M1       0            standard cell rails
-M2       113,930.6    standard cell rails
-M3       166,265.0
-M4       107,885.9    macro supply stripes
-M5       30,608.9     straps at 5.4 um, 2.7 um over the banks
-M6       55,504.5     straps at 5.4 um
-M7       323.5        supply pins (section 5.1)
+M2       113,464.8    standard cell rails
+M3       167,691.6
+M4       107,728.5    macro supply stripes
+M5       30,065.3     straps at 5.4 um, 2.7 um over the banks
+M6       55,073.1     straps at 5.4 um
+M7       533.4        supply pins (section 5.1)
 M8, M9   0
 =======  ===========  ======================================
 
@@ -671,61 +673,46 @@ spare_gNN_dff              DFFHQNx1      1      D tied low, CLK on the core_clk 
 spare_gNN_tie              TIELOx1       1      drives net spare_gNN_tie_lo
 =========================  ============  =====  ====================================
 
-The groups of run R6 are listed below by the median position of their cells
-in the final database, as the spare check reports it. Every group holds the
-full mix, and the check passed on that database with every spare free: no
-spare lies more than 4.3 um from its group's median, and no logic cell lies
-more than 32.9 um from the nearest spare of each kind (the bound is 36 um).
-Release 1.2 uses eight spares of three groups, and the groups keep what is
-listed below. The other 57 groups keep the full mix.
-
-=====  ======================  ==============================================
-Group  Used by release 1.2     Left
-=====  ======================  ==============================================
-19     nor2, oa211, and2,      inv0, inv1, buf, xnor2, ao21, oa21, aoi22, dff
-       nand2
-21     and2, ao21              inv0, inv1, buf, nand2, nor2, xnor2, oa21,
-                               aoi22, oa211, dff
-57     inv0, nand2             inv1, buf, nor2, and2, xnor2, ao21, oa21,
-                               aoi22, oa211, dff
-=====  ======================  ==============================================
-
-With those eight spares off the free list, the spare check on release 1.2's
-final database still finds every logic cell within 32.9 um of a free
-inverter, 30.5 um of a free two-input gate, 31.2 um of a free complex gate
-and 30.4 um of a free flop (run R7), because the neighbouring groups keep
-the full mix.
+The groups of run R9 (release 2.1) are listed below by the median position
+of their cells in the final database, as the spare check reports it. Every
+group holds the full mix and every spare is free: no spare lies more than
+4.1 um from its group's median, and no logic cell lies more than 32.9 um
+from a free inverter, 31.2 um from a free two-input gate, 31.7 um from a free
+complex gate or 29.7 um from a free flop (the bound is 36 um). Release 1.2
+used eight spares of release 1.1's groups 19, 21 and 57 (section 9.3); the
+base layers of releases 2.0 and 2.1 are new, and no change uses their
+spares.
 
 =====  ======  ======  =====  ======  ======  =====  ======  ======
 Group  x, um   y, um   Group  x, um   y, um   Group  x, um   y, um
 =====  ======  ======  =====  ======  ======  =====  ======  ======
-0        38.2    12.0  20       38.9   126.0  40      217.1    46.6
-1        31.8    35.5  21       39.5   142.7  41      193.3    63.0
-2        44.9    35.8  22       57.4   106.8  42      192.9    81.9
-3        31.1    69.2  23       74.3   106.5  43      210.9    62.8
-4        22.7    92.8  24       62.3   120.8  44      216.5    83.3
-5        43.6    63.3  25       59.8   136.2  45      124.9   102.2
-6        43.7    86.8  26       91.4   106.2  46      140.2   102.5
-7        95.9    22.8  27      108.8   106.5  47      154.7   102.2
-8        98.6    50.6  28       93.1   130.0  48      126.8   120.8
-9       112.0    20.9  29      100.3   128.7  49      125.8   141.3
-10      111.8    49.5  30      120.7    25.2  50      152.5   117.9
-11       66.1    92.8  31      171.6    29.3  51      155.7   141.1
-12       94.9    83.6  32      180.3    28.5  52      168.8   103.0
-13      108.9    70.9  33      120.7    69.0  53      183.4   103.0
-14      108.5    88.7  34      153.1    92.5  54      177.8   117.9
-15       11.4   108.1  35      177.1    58.5  55      185.2   139.5
-16       26.1   108.1  36      177.1    80.6  56      199.8   101.1
-17       41.1   108.4  37      189.7    23.9  57      219.1   100.8
-18       16.0   124.1  38      202.1    26.6  58      207.0   115.2
-19       16.3   137.0  39      195.3    46.3  59      216.1   131.3
+0        38.1    12.3  20       39.0   125.7  40      217.7    46.8
+1        31.9    35.2  21       39.2   142.4  41      194.0    62.8
+2        44.4    35.5  22       57.1   107.3  42      193.2    81.7
+3        31.1    69.2  23       74.2   106.8  43      211.9    63.9
+4        23.0    92.5  24       62.5   121.1  44      216.7    83.0
+5        43.6    63.0  25       60.3   135.7  45      125.3   102.2
+6        43.9    86.3  26       91.2   106.8  46      140.2   102.2
+7        96.4    22.8  27      108.7   106.8  47      154.8   102.2
+8        98.1    51.7  28       93.2   131.1  48      127.0   120.6
+9       112.4    21.2  29      100.3   127.8  49      125.8   141.6
+10      111.9    49.3  30      120.9    25.2  50      152.1   117.6
+11       65.0    92.5  31      172.0    28.8  51      155.7   141.1
+12       95.3    85.5  32      180.5    29.0  52      169.0   102.7
+13      108.7    72.0  33      120.9    68.7  53      183.1   102.7
+14      108.5    89.2  34      154.7    92.5  54      177.2   118.1
+15       11.0   108.4  35      177.3    58.5  55      185.3   140.5
+16       25.8   108.1  36      177.3    80.9  56      199.5   101.1
+17       41.0   108.1  37      190.3    24.4  57      218.7   100.8
+18       15.8   123.8  38      205.4    29.6  58      205.8   115.7
+19       15.9   138.7  39      195.6    46.6  59      216.0   131.6
 =====  ======  ======  =====  ======  ======  =====  ======  ======
 
-.. image:: ../runs/r7_spares.png
+.. image:: ../runs/r9_spares.png
 
-The picture shows the final database of run R7, with the logic in grey, the
-macros in blue, the spare cells in red, the spares that release 1.2 uses in
-cyan, and each group framed 3 um out in yellow.
+The picture shows the final database of run R9, with the logic in grey, the
+macros in blue, the spare cells in red and each group framed 3 um out in
+yellow.
 
 9.2 Metal-only changes
 ----------------------
@@ -745,11 +732,12 @@ applied such a list to release 1.1's final database and routed only the nets
 that it touched, in a session in which every other net is held as fixed
 wiring, so no other wire moved. It stopped if any cell would be added,
 removed, moved or resized, if a touched net ended with other than one
-driver, or if a line could not be read. Release 2.0 has new base layers and
-no metal change yet, so its tree carries no ECO stage. A metal-only fix on
-release 2.0 takes that stage from release 1.2's commit with 2.0's final
-database as its base, and must keep the 1.1 GHz slack of every path it
-touches (Specification, section 15.4).
+driver, or if a line could not be read. Releases 2.0 and 2.1 have new base
+layers and no metal change, so their build carries no such stage; the
+stage's scripts are kept in ``eco/release_1_2/`` and run at 389a3f7. A
+metal-only fix on release 2.1 takes that stage with 2.1's final database as
+its base, and must keep the 1.1 GHz slack of every path it touches
+(Specification, section 15.4).
 
 9.3 Release 1.2
 ---------------

@@ -316,8 +316,8 @@ window.
 
 REVISION reads 0x0000_0102 from release 1.2 on. The value names the
 revision of the function (register map and counting rules), not the layout
-or the speed grade, so release 2.0, which changes only those, reads
-0x0000_0102 as well, at either grade. Releases 1.0 and 1.1 have no register
+or the speed grade, so releases 2.0 and 2.1 read 0x0000_0102 as well, at
+either grade. Releases 1.0 and 1.1 have no register
 at 0x020 and read 0 there, and they count the abort beat in ERRORS as well.
 Software that needs to tell the two counting rules apart reads REVISION
 once, and takes a nonzero value as the rule above.

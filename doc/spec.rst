@@ -44,7 +44,7 @@ Iteration at rate 0.35, default table       374 cycles (N_R = 24)            8.2
 Frame at rate 0.35, 20 iterations           7,957 cycles, 217.2 Mb/s (B1)    8.4
 Synthesized cells, flops                    68,218, 13,592 (R4)              12
 Die outline                                 231.66 x 154.44 um (R4)          11.1
-Utilization, routed                         54.2%, target 54% (R4)           11.1
+Utilization, routed                         54.57%, target 53 to 55% (R9)    11.1
 ==========================================  ===============================  =======
 
 2. Code
@@ -731,13 +731,16 @@ Detailed placement, before the tree      R4     n/a         17,864    52%
 Repair at global route                   R4     n/a         18,510    54%
 Routed, after the hold ECO (sign-off)    R4     68,372      18,369    54.2%
 Routed, with the spare cells (sign-off)  R6     69,051      18,448    54.5%
+Routed, release 2.1 (sign-off)           R9     69,518      18,482    54.57%
 =======================================  =====  ==========  ========  ===========
 
 Runs P1 and C1 used the old outline of 244.62 x 163.08 um. Every stage also
 holds the 8 macros and the taps. The standard cells stay well within the limit
 of 96,000. In run R4 the routed cells took 10,208 um2 against the rule's
-estimate of 10,258 um2, and the 54% target is met. The sign-off tool's area
-leaves the taps out, and the project's area check counts them.
+estimate of 10,258 um2. The target is 53 to 55% of the core routed, and the
+project's area check (``scripts/area_check.py``) fails outside that window.
+The sign-off tool's area leaves the taps out, and the project's area check
+counts them.
 
 11.2 Macro placement and pins
 -----------------------------
@@ -1071,57 +1074,71 @@ RVT, and SLVT is kept to at most 32% of the cells.
 The flow repairs setup with a 10 ps margin. It repairs hold with a 10 ps margin
 after the clock tree and with 3 ps at global route, where the full margin left
 the repair cycling on a few scan-input endpoints. After routing, a hold ECO on
-the extracted database swaps LVT cells on the paths under an 8 ps hold margin
-at FF for their RVT twins, which leaves the routing as it is. The margin is
-the 4 to 6 ps by which a chip's flat timing can read hold inside a block
-worse than the block alone, with some to spare. It then swaps the
-driver of any net over a slew or capacitance limit for the next wider cell of
-its family, which keeps every load on the net, and adds hold buffers only if
-a path still misses. The slacks of run R6, the release run of 1.1, at each
-stage, with propagated clocks and the derates and uncertainties above, are
-listed below. Each stage uses its own parasitic estimate, and the last three
-rows are extracted.
+the extracted database swaps LVT cells on the paths under a 10 ps hold target
+at FF for their RVT twins, which leaves the routing as it is. Paths that the
+swaps leave under the target get hold buffers from the repair tool, and any
+that still miss a buffer straight before the endpoint pin where the pin has
+40 ps of setup slack at SS. The endpoints of the func, capture and shift
+modes all join the repair, each mode timed by its own SDC, whose test modes
+hold every clock gate's SE pin at 0 so that the registers behind the gates
+are timed (section 11.6). The block's hold margin at FF is 8 ps, the 4 to 6
+ps by which a chip's flat timing can read hold inside a block worse than the
+block alone, with some to spare, and the target is 2 ps above it because a
+rerouted net is only estimated until the next extraction. After the ECO the
+stage extracts again, times each mode in a session of its own, prints the
+endpoints under 8 ps at FF for each mode and fails unless every list is
+empty. The ECO also swaps the driver of any net over a slew or capacitance
+limit for the next wider cell of its family, which keeps every load on the
+net. The flow's slacks of run R9, the release run of 2.1, built at 909 ps,
+at each stage, with propagated clocks and the derates and uncertainties
+above, are listed below. Each stage uses its own parasitic estimate, and the
+last three rows are extracted.
 
 ================================  =============  ============  ==============================
 Stage                             Setup WNS, SS  Hold WNS, FF  Cells added or changed
 ================================  =============  ============  ==============================
-Clock tree, after repair          +15.0 ps       +8.5 ps       5,242 hold buffers
-Global route, after repair        +14.1 ps       +3.2 ps       16 more hold buffers
-Detailed route, extracted         +44.4 ps       -0.2 ps       none
-Hold ECO, routed                  +44.4 ps       +7.9 ps       149 Vt swaps
-Final database                    +44.4 ps       +6.8 ps       none
+Clock tree, after repair          +21.6 ps       +8.4 ps       5,634 hold buffers, 10
+                                                               buffers, 27 resized
+Global route, after repair        +14.4 ps       +4.1 ps       1 more hold buffer, 3
+                                                               buffers, 2 resized
+Detailed route, extracted         +30.8 ps       -2.7 ps       none
+Hold ECO, routed                  +30.8 ps       +10.0 ps      669 Vt swaps, 1 hold buffer,
+                                                               2 nets rerouted
+Final database                    +30.8 ps       +8.3 ps       none
 ================================  =============  ============  ==============================
 
-Global route ends with no overflow on any layer and no antenna violation. Run
-R6 is signed off, and its sign-off timing on the tool's own extraction gives
-the worst slacks below in the func mode, against those of run R5 (release
-1.0). Hold is the same in the capture and shift modes.
+Before the ECO 536 endpoints of the test modes and fewer of the func mode
+were under the 10 ps target at FF; after it none of any mode is under 8 ps.
+Global route ends with no overflow on any layer and no antenna violation,
+and detailed routing with no violation. Run R9 is signed off at both grades,
+and its sign-off timing on the tool's own extraction gives the worst slacks
+below at the 1.0 GHz grade in the func mode, against those of run R8
+(release 2.0). Hold is the same in the capture and shift modes and at both
+grades.
 
 ======  ====================  ====================
-Corner  Setup, ps, R5 / R6    Hold, ps, R5 / R6
+Corner  Setup, ps, R8 / R9    Hold, ps, R8 / R9
 ======  ====================  ====================
-SS      +51.2 / +44.4         +26.0 / +27.6
-TT      +231.5 / +229.6       +15.5 / +15.3
-FF      +296.7 / +297.3       +8.0 / +8.0
+SS      +143.6 / +121.8       +28.3 / +27.1
+TT      +273.9 / +260.9       +15.2 / +15.7
+FF      +345.6 / +311.6       +5.2 / +8.3
 ======  ====================  ====================
 
-The worst setup path of run R6 runs from u_sequencer.last_iter_q[2] to
-u_llr_window.fill_q[1]. At FF, paths into the message memories' write data
-(estimates, since the macros have a typical view only) and flop-to-flop paths
-such as u_llr_window.g_slot[1].word_q[0] to u_llr_window.g_slot[0].word_q[0]
-share the +8.0 ps. The flow's own worst hold at FF, +6.8 ps, is on a path
-that no swap could improve; the flow times scan_en free, and the sign-off
-modes hold it by case analysis.
+The worst setup path of run R9 runs from u_sequencer.iter_q[1] to
+u_llr_window.llrs_left_q[10] (+30.8 ps at 909 ps, section 15.2). The worst
+hold at FF, +8.3 ps in every mode, is on the scan input of
+u_rowgen.head_mask_q[17] from u_rowgen.dp_segmask[19], an endpoint that the
+ECO's swaps could raise no further.
 
 Run R1 left one hold miss of 0.7 ps at FF on a message-memory data input. The
 hold ECO after routing was brought in for it, and from run R2 on every mode
 and corner meets hold.
 
-The block's hold margin is +8.0 ps at FF in the sign-off timing of runs R5
-and R6. Flat timing
-of a chip, with the block's routed netlist and parasitics read into it, may
-read hold inside the block 4 to 6 ps worse than the block timed alone, which
-this margin covers by 2 ps; no flat run of a chip has been made.
+The block's hold margin is +8.3 ps at FF in the sign-off timing of run R9
+(release 2.0: +5.2 ps). Flat timing of a chip, with the block's routed
+netlist and parasitics read into it, may read hold inside the block 4 to 6
+ps worse than the block timed alone, which this margin covers; no flat run
+of a chip has been made.
 
 11.6 Scan
 ---------
@@ -1151,6 +1168,14 @@ Total                           13,588
 
 scan_in[15] and scan_out[15] are timed against cfg_clk and the other scan ports
 against core_clk. Scan shift runs at 100 MHz.
+
+In the capture and shift modes test_mode holds the SE pin of every clock gate
+at 1, which opens the gate. OpenSTA passes no clock edge through an
+integrated clock gate whose SE is a constant 1, so the test-mode SDC hold SE
+at 0 by case analysis instead. The clock then reaches the registers and macro
+clock pins behind each gate through the gate's CLK to GCLK arc, the arc that
+it takes in test mode, and every register is timed in both test modes, in
+the flow and in the delivered SDC alike.
 
 The ASAP7 scan flop SDFH has only an inverted output (QN), and each chain runs
 from QN to the SI pin of the next flop, so the data inverts at every flop. All
@@ -1420,8 +1445,9 @@ synthesized and the final netlist.
 The block is maintained in releases, each a commit with its sign-off run.
 They are listed below. Each release builds from its own commit in a clean
 clone with ``make signoff``. Release 1.2's metal-only ECO stage (section
-14.2, ``make base`` and ``make release``) is in its commit only, since
-release 2.0 builds new base layers from the RTL.
+14.2, ``make base`` and ``make release``) runs at its commit only, since
+releases 2.0 and 2.1 build new base layers from the RTL; its scripts and
+change list are kept in ``eco/release_1_2/``.
 
 =======  =======  =======  ==================================================
 Release  Commit   Run      Change
@@ -1433,6 +1459,10 @@ Release  Commit   Run      Change
                            register, in metal on release 1.1's spares
 2.0      411cda3  R8       new base layers from release 1.2's RTL, signed
                            off at 1.0 GHz and at a 1.1 GHz grade (section 15)
+2.1      c323c5d  R9       new base layers: DISCARDED counts a beat dropped
+                           at R2 of cfg_rst_n (section 10.1), test-mode SDC
+                           time the gated registers (section 11.6), hold
+                           repaired to the 8 ps margin (section 11.5)
 =======  =======  =======  ==================================================
 
 14.1 Release 1.2 function
@@ -1505,8 +1535,9 @@ at FF, 118.05 mW, static drop 1.57%). The changed paths keep more than
 
 Release 2.0 builds new base layers from release 1.2's RTL, in the same
 outline and with the same pins, so that a chip can clock the decoder 10%
-faster without a new floorplan. The one database of release 2.0 is signed
-off at two speed grades, the requirements' grade at 1.0 GHz
+faster without a new floorplan. Release 2.1 builds them again from the RTL
+with the DISCARDED repair, in the same outline with the same LEF. The one
+database of each is signed off at two speed grades, the requirements' grade at 1.0 GHz
 (``signoff/rdec.toml``) and a 1.1 GHz grade (``signoff/rdec_1g1.toml``). The
 function is release 1.2's: the register map, the counting rules and REVISION
 (0x0000_0102, which names the function's revision and stays the same in a
@@ -1545,6 +1576,7 @@ Static IR drop, each rail              3%                      3%, with the work
 Fan-out through buffers                at most 64 flops        at most 64 flops
 Outline, pins, LEF                     231.66 x 154.44 um      release 1.2's LEF,
                                                                byte for byte
+                                                               (2.0's in 2.1)
 Utilization                            53 to 55%               53 to 55%
 Spare cells                            about 1%, 60 groups,    the same
                                        36 um reach
@@ -1602,49 +1634,48 @@ of the mean arrival: 45.5 ps on core_clk and 90.9 ps on cfg_clk at 909 ps.
 The flow builds the one base at 909 ps (``RDEC_CORE_PS = 909`` in
 ``flow/flow.mk``), with a synthesis delay target of 640 ps in place of
 700 ps, and its timing repair may use SLVT cells. The worst setup slack at
-SS of each loop stage and of each control unit near the period, in run R8,
-is listed below (``make endpoints``).
+SS of each loop stage and of each control unit near the period at global
+route, in run R9, is listed below (``make endpoints``).
 
 .. code-block:: text
 
-   28377 endpoints; 63 within 10% of 909 ps (90.9 ps)
+   28379 endpoints; 75 within 10% of 909 ps (90.9 ps)
 
    Kind     Stage or unit             Near  Worst ps  Worst endpoint
-   loop     0 read addresses             0     256.1  g_post_mem[0].u_post_mem.u_macro/raddr_in[3]
-   loop     1 access, rotate             0     293.7  g_rotate[1].u_rotate.post_lane[0]$_DFF_P_/D
-   loop     2 subtract                   0     163.5  u_lane.bank_value[48]$_SDFF_PP1_/D
-   loop     3 permute                    0     259.6  g_row[2].u_permute.position_mag[11]$_DFF_P_/D
-   loop     4, 5 segmented minimum       0     237.9  g_row[3].u_check_unit.others_min[4]$_SDFF_PP1_/D
-   loop     6 offset                     0     317.2  g_row[3].u_check_unit.position_msg[4]$_SDFF_PP0_/D
-   loop     7 inverse permute            0     529.9  g_row[7].u_permute.bank_msg[19]$_DFF_P_/D
-   loop     8 add                        0     241.4  u_lane.post_update[296]$_SDFF_PP1_/D
-   loop     9 inverse rotate             0     286.7  g_rotate[1].u_rotate.rotated_update[19]$_DFF_P_/D
-   loop     10 transport                 0     377.7  u_lane.msg_wdata[77]$_SDFF_PN0_/D
-   loop     11 write                     0     483.4  g_msg_mem[0].u_msg_mem.u_macro/wd_in[113]
-   control  u_llr_window                25      53.7  u_llr_window.next_word_q[3]$_SDFF_PN0_/D
-   control  clock gate enables           1      53.9  u_rowgen.u_pipe_gate.u_icg/ENA
-   control  u_input                      5      56.3  u_input.tready_q$_SDFF_PN1_/D
-   control  u_sequencer                 27      61.7  u_sequencer.rom_entry_q[33]$_DFFE_PP_/D
-   control  u_rowgen                     2      70.4  u_rowgen.count[10]$_DFF_P_/D
-   control  u_cfg                        2      73.3  u_cfg.frames_q[31]$_SDFFE_PN0P_/D
-   ports    s_llr_tready                 1      80.6  s_llr_tready
+   loop     0 read addresses             0     224.0  g_post_mem[0].u_post_mem.u_macro/raddr_in[3]
+   loop     1 access, rotate             0     285.0  g_rotate[0].u_rotate.post_lane[0]$_DFF_P_/D
+   loop     2 subtract                   0     163.5  u_lane.bank_value[136]$_SDFF_PP1_/D
+   loop     3 permute                    0     230.6  g_row[2].u_permute.position_mag[13]$_DFF_P_/D
+   loop     4, 5 segmented minimum       0     221.5  g_row[3].u_check_unit.others_min[1]$_SDFF_PP1_/D
+   loop     6 offset                     0     282.4  g_row[3].u_check_unit.position_msg[28]$_SDFF_PP0_/D
+   loop     7 inverse permute            0     516.5  g_row[7].u_permute.bank_msg[18]$_DFF_P_/D
+   loop     8 add                        0     245.0  u_lane.post_update[232]$_SDFF_PP1_/D
+   loop     9 inverse rotate             0     289.7  g_rotate[4].u_rotate.rotated_update[18]$_DFF_P_/D
+   loop     10 transport                 0     374.1  u_lane.msg_wdata[38]$_SDFF_PN0_/D
+   loop     11 write                     0     473.1  g_msg_mem[0].u_msg_mem.u_macro/wd_in[35]
+   control  u_cfg                       13      14.4  u_cfg.discarded_q[29]$_SDFF_PN0_/D
+   control  u_llr_window                31      17.0  u_llr_window.llrs_left_q[10]$_SDFF_PN0_/D
+   control  u_input                     25      25.4  u_input.llr_left_q[1]$_DFFE_PP_/D
+   control  other flops                  2      32.6  _085619_/D
+   ports    m_dec_tvalid                 1      60.0  m_dec_tvalid
+   control  u_sequencer                  3      82.2  u_sequencer.rom_entry_q[12]$_DFFE_PP_/D
 
 Every loop stage keeps at least 163.5 ps (subtract), so no stage needs
 SLVT, sizing or skew, and the 11-cycle loop is unchanged. The endpoints
 within 10% of the period are control and port paths: the sequencer's last
-iteration into the LLR window and the window's fill count into the row
-generator and its clock gate (design review, DR-23), the s_llr_* input
-registers (DR-24) and the DISCARDED count from core_clk to cfg_clk (DR-25).
-Setup repair made them meet with 34 swaps, 5 upsized cells and 6 buffers in
-all. Run R8 signs off with +52.6 ps of setup at SS at 909 ps and +143.6 ps
-at 1,000 ps; the worst path at both grades is s_llr_tvalid to
-u_input.tready_q.
+iteration into the LLR window and the window's fill count (design review,
+DR-23), the s_llr_* input registers (DR-24) and the DISCARDED count from
+core_clk to cfg_clk (DR-25). Setup repair made them meet with 26 Vt swaps,
+3 upsized cells and 13 buffers in all. Run R9 signs off with +30.8 ps of
+setup at SS at 909 ps and +121.8 ps at 1,000 ps; the worst path at both
+grades is u_sequencer.iter_q[1] to u_llr_window.llrs_left_q[10] (run R8:
++52.6 and +143.6 ps, s_llr_tvalid to u_input.tready_q).
 
 15.3 Power and static drop
 --------------------------
 
 The sign-off power of the workload run at TT, and the static drop with it,
-are listed below for run R8. The macros' share is the locked limits'
+are listed below for run R9. The macros' share is the locked limits'
 estimate (8, 5 and 3 mW a macro, 36.0 mW in all), which is given for the
 1.0 GHz block, and sign-off at 1.1 GHz takes it as it is (design review,
 DR-28).
@@ -1652,49 +1683,46 @@ DR-28).
 ==========  ==========  ======================  ======================
 Grade       Power, mW   Drop VDD                Drop VSS
 ==========  ==========  ======================  ======================
-1.0 GHz     118.13      1.57% (11.0 mV)         1.44% (10.1 mV)
-1.1 GHz     126.15      1.67% (11.7 mV)         1.54% (10.8 mV)
+1.0 GHz     118.18      1.57% (11.0 mV)         1.44% (10.1 mV)
+1.1 GHz     126.20      1.67% (11.7 mV)         1.54% (10.8 mV)
 ==========  ==========  ======================  ======================
 
 With the macros' estimates scaled by 1.1 (39.6 mW) the 1.1 GHz block would
 draw about 129.8 mW, and the drop, in proportion, would be about 12.0 mV
 (1.72%) on VDD and 11.1 mV (1.58%) on VSS, within the 3% limit. This is an
-estimate, not a run. The worst drop is at posterior banks 2 (VDD) and 3
-(VSS), as in release 1.2. The Integration notes, section 5.3, give the
+estimate, not a run. The worst drop on both rails is at posterior bank 2. The Integration notes, section 5.3, give the
 share of the drop left to the chip grid at each grade.
 
-15.4 Metal fixes on release 2.0
--------------------------------
+15.4 Metal fixes on releases 2.0 and 2.1
+----------------------------------------
 
-A metal-only fix on release 2.0's base layers must keep the 1.1 GHz slack of
+A metal-only fix on the base layers of release 2.0 or 2.1 must keep the 1.1 GHz slack of
 every path that it touches, not only the 1.0 GHz slack (design review,
 DR-30). The spare cells are RVT, and release 1.2's change cost its path
 77 ps of setup, so a fix in the control cones that the 909 ps repair brought
 near the period (u_cfg, u_llr_window, u_sequencer, u_input) may pass the
 1.0 GHz grade and fail the 1.1 GHz grade. Each fix is signed off with both
 configurations. The spares stay RVT, because an LVT or SLVT mix would spend
-the hold margin and the SLVT share. Release 2.0 has no metal-only change yet.
+the hold margin and the SLVT share. Neither release has a metal-only change.
 
 15.5 Threshold voltages, hold and leakage
 -----------------------------------------
 
 Timing repair may use SLVT cells on setup-critical paths only. Hold
 buffers are RVT, and the hold ECO after routing swaps LVT cells on hold
-paths under the 8 ps margin at FF for RVT, as in section 11.5. Run R8 holds
-61 SLVT cells of 69,219 (0.09%, against the 32% limit of the terminal's
-standby budget): 35 logic cells, most of them on the cones of DR-23 and
-DR-25, and 26 of
-the clock tree builder's dummy load inverters. Its leakage is 1.104 mW at
-TT and 1.744 mW at SS (100 C), against 1.107 and 1.725 mW for release 1.2,
-and the macros' typical view gives 1.031 mW of each. The SLVT cells add
-0.001 mW at TT and 0.005 mW at SS.
+paths under the 10 ps target at FF for RVT, as in section 11.5. Run R9 holds
+44 SLVT cells of 69,518 (0.06%, against the 32% limit of the terminal's
+standby budget): 25 logic cells, most of them on the cones of DR-23 and
+DR-25, and 19 of the clock tree builder's dummy load inverters. Its
+leakage is 1.104 mW at TT and 1.738 mW at SS (100 C), against 1.104 and
+1.744 mW for release 2.0, and the macros' typical view gives 1.031 mW of
+each. The SLVT cells add 0.0007 mW at TT and 0.004 mW at SS, and the
+7,483 RVT cells 0.0008 and 0.011 mW (``make leakage``).
 
-Hold in sign-off is +5.2 ps at FF, +15.2 ps at TT and +28.3 ps at SS, the
-same at both grades. The worst at FF and TT is an input port path, scan_in[5]
-to a scan input of u_rowgen.partition_q[58], in the func mode. It misses the
-8 ps margin of section 11.5 by 2.8 ps. The hold ECO swapped 243 cells and
-left 10 endpoints under the margin that no swap could improve, and it adds
-buffers only below 0 ps. The margin is open in release 2.0 (README, Status).
+Hold in sign-off is +8.3 ps at FF, +15.7 ps at TT and +27.1 ps at SS in
+every mode, the same at both grades (release 2.0: +5.2, +15.2 and +28.3 ps).
+The hold ECO of section 11.5 took the routed database from -2.7 ps at FF
+with 669 swaps and one hold buffer, and the block keeps the 8 ps margin.
 
 15.6 Clock trees
 ----------------
@@ -1708,24 +1736,24 @@ release 2.0 the tree stage leaves out an inverter whose output drives
 nothing, so bank 0 hangs on the level-6 net beside it like the other banks.
 Hold at FF on its pins is repaired after the tree and passes in sign-off.
 
-The own clock check on run R8's routed and extracted database gives the
+The own clock check on run R9's routed and extracted database gives the
 figures below, over the register clock pins and the 13 macro clock pins.
 
 ==========  ======  ==================  ==================
 Clock       Corner  After the tree      Routed
                     insertion / skew    insertion / skew
 ==========  ======  ==================  ==================
-core_clk    SS      314.3 / 43.4        289.3 / 39.1
-core_clk    TT      241.8 / 36.2        222.8 / 32.1
-core_clk    FF      201.3 / 31.9        185.8 / 27.8
-cfg_clk     SS      297.7 / 9.9         292.7 / 11.1
-cfg_clk     TT      221.7 / 10.2        221.4 / 14.3
-cfg_clk     FF      179.6 / 11.4        181.2 / 16.4
+core_clk    SS      310.4 / 40.6        281.7 / 33.4
+core_clk    TT      240.4 / 33.2        218.4 / 28.2
+core_clk    FF      200.8 / 29.2        182.8 / 25.5
+cfg_clk     SS      303.9 / 14.3        294.7 / 15.0
+cfg_clk     TT      223.1 / 10.2        217.4 / 11.2
+cfg_clk     FF      177.6 / 8.2         176.8 / 13.1
 ==========  ======  ==================  ==================
 
-core_clk's skew over registers and macro clock pins is 39.1 ps at SS,
-within the 50 ps aim (58.2 ps in release 1.2), and both clocks stay under
+core_clk's skew over registers and macro clock pins is 33.4 ps at SS,
+within the 50 ps aim (39.1 ps in release 2.0), and both clocks stay under
 the 350 ps and 80 ps limits at every corner. No useful skew is used (design
-review, DR-27). The port registers lie within 13.7 ps of the mean arrival on
-core_clk and 9.9 ps on cfg_clk at every corner, within the sign-off clocks
+review, DR-27). In the func mode the port registers lie within 10.7 ps of
+the mean arrival on core_clk and 6.5 ps on cfg_clk at every corner, within the sign-off clocks
 check's 45.5 ps and 90.9 ps at 1.1 GHz.

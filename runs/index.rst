@@ -31,6 +31,7 @@ R7     389a3f7    release 1.2, PASS   +44.4    0      +8.0    n/a       0      1
 R7b    3101cab    release 1.2, PASS   +44.4    0      +8.0    n/a       0      18,448       `r7b_rebuild.rst`
 P2     6a2a7f5    global route        +13.3    0      +3.0    0         n/a    18,584       `p2_trial.rst`
 R8     411cda3    release 2.0, PASS   +52.6    0      +5.2    0         0      18,443       `r8_release.rst`
+R9     c323c5d    release 2.1, PASS   +30.8    0      +8.3    0         0      18,482       `r9_release.rst`
 =====  =========  ==================  =======  =====  ======  ========  =====  ===========  ==============
 
 (a) one global-routing estimate pass on the placed database, before any
@@ -94,3 +95,9 @@ at 411cda3 at both grades, in the same build; it is the release run of 2.0.
 Its WNS is the 1.1 GHz grade's (+143.6 ps at 1.0 GHz), its slacks and area
 are the sign-off tool's, and its hold is the worst of every mode and corner
 (FF).
+R9 built release 2.1 from an empty folder in a clean clone at b5fbe21 in one
+pass, committed its Liberty at 1342a87, was signed off with ``--record`` at
+1342a87 and with ``--release`` at c323c5d at both grades, in the same clone
+and build; it is the release run of 2.1. Its WNS is the 1.1 GHz grade's
+(+121.8 ps at 1.0 GHz), its slacks and area are the sign-off tool's, and its
+hold is the worst of every mode and corner (FF).

@@ -7,7 +7,19 @@ precode by layered offset min-sum at eight rows a cycle, and returns the 1,728
 decoded bits and a status beat on a 64-bit AXI4-Stream port, as one flat hard
 macro on ASAP7 at a 1.0 GHz core clock with eight SRAM macros.
 
-![Routed layout, run R8](runs/r8_routed.png)
+![Routed layout, run R9](runs/r9_routed.png)
+
+Release 2.1: commit c323c5d, run R9, where `signoff run --release` printed
+SIGNOFF PASS for both speed grades in a clean clone (record
+`runs/r9_release.rst`). Release 2.1 is a new layout of release 2.0's design
+at 909 ps, in the same outline, with the same pins and a LEF equal to
+release 2.0's byte for byte, with three repairs: DISCARDED counts a beat
+dropped at R2 of cfg_rst_n as the Interface specification, section 6, has
+it, the delivered test-mode SDC time every register behind a clock gate,
+and the own utilization check judges the stated 53 to 55%. Its hold ECO
+stage repairs to the 8 ps margin at FF in every mode, which release 2.0
+missed. Software sees release 2.0's register map, counting rules and
+REVISION (0x0000_0102).
 
 Release 2.0: commit 411cda3, run R8, where `signoff run --release` printed
 SIGNOFF PASS for both speed grades in a clean clone (record
@@ -38,37 +50,91 @@ inputs are 389a3f7's) in one pass with no edit; release 1.2's `make signoff`
 builds release 1.1's base from 1fdbf51 first, as its metal-only change
 needs.
 
+`eco/release_1_2/` keeps release 1.2's metal-only ECO: its change list,
+the rehearsal's change list, the base digest, the stage scripts and the two
+sign-off configurations of the change. The 2.x layouts do not need them, and
+neither the build nor CI reads them; they run, with the make rules that
+drive them (`make base`, `make release`), at release 1.2's commit 389a3f7.
+
 ## Targets and results
 
-Every figure below is from run R8, the release run of 2.0, whose commits
+Every figure below is from run R9, the release run of 2.1, whose commits
 and record are in the run table (RDEC runs, section 1). Where the two
 grades share a figure it is given once. Figures marked (est.) rest on the
 memory macros' typical view (Status, below). The Specification (section 15
 for the two grades), the Interface specification and the Integration notes
 for the chip are in `doc/`.
 
-| target | 1.0 GHz grade | 1.1 GHz grade | measured, R8 | checked by |
+| target | 1.0 GHz grade | 1.1 GHz grade | measured, R9 | checked by |
 |---|---|---|---|---|
 | core_clk / cfg_clk | 1,000 / 2,000 ps | 909 / 1,818 ps | both grades signed off on one database | sign-off, two configurations |
 | throughput, rate 0.35, 20 iterations | at least 200 Mb/s | at least 220 Mb/s | 217.2 Mb/s at 1.0 GHz, 238.7 Mb/s at 1.1 GHz | bench at each grade's period |
 | loop latency, posterior read to write-back | at most 11 cycles, fixed | the same | 11 (LT), 13 (precode) | bench, every run |
-| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | WNS >= 0 | +143.6 ps at 1.0 GHz, +52.6 ps at 1.1 GHz (+182.9 TT, +254.6 FF); paths through macro pins (est.) | sign-off |
-| hold, every mode, FF, TT and SS | WNS >= 0, 8 ps margin at FF | the same | +5.2 ps at FF (margin missed by 2.8 ps, Status), +15.2 at TT, +28.3 at SS | sign-off |
-| clock insertion / skew, both clocks | at most 350 / 80 ps | the same | core_clk 289.3 / 39.1 ps at SS, 222.8 / 32.1 at TT, 185.8 / 27.8 at FF; cfg_clk 292.7 / 11.1 at SS | own script |
-| core_clk skew, registers and macro clock pins, SS | aim 50 ps | at most 50 ps | 39.1 ps (58.2 in release 1.2) | own script |
-| SLVT share | at most 32% | the same | 0.09% (61 of 69,219 cells); leakage 1.104 mW at TT, 1.744 mW at SS (1.107 and 1.725 in release 1.2) | own scripts |
-| cells | about 68,000 synthesized at 8 rows a cycle | the same | 68,247 synthesized; 69,219 placed with the spare and tie cells | sign-off |
-| outline, pins, LEF | 231.66 x 154.44 um, 35,400 to 36,700 um2 | release 1.2's LEF, byte for byte | 231.66 x 154.44 um, 35,777.6 um2; LEF equal to release 1.2's | sign-off (rebuilt) |
-| utilization | 53 to 55% | the same | 54.45% routed (cells 10,282 um2, macros 8,161 um2, taps) | sign-off and own script |
+| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | WNS >= 0 | +121.8 ps at 1.0 GHz, +30.8 ps at 1.1 GHz (+169.9 TT, +220.6 FF); paths through macro pins (est.) | sign-off |
+| hold, every mode, FF, TT and SS | WNS >= 0, 8 ps margin at FF | the same | +8.3 ps at FF in func, capture and shift, +15.7 at TT, +27.1 at SS | sign-off |
+| clock insertion / skew, both clocks | at most 350 / 80 ps | the same | core_clk 281.7 / 33.4 ps at SS, 218.4 / 28.2 at TT, 182.8 / 25.5 at FF; cfg_clk 294.7 / 15.0 at SS | own script |
+| core_clk skew, registers and macro clock pins, SS | aim 50 ps | at most 50 ps | 33.4 ps (39.1 in release 2.0) | own script |
+| SLVT share | at most 32% | the same | 0.06% (44 of 69,518 cells); leakage 1.104 mW at TT, 1.738 mW at SS (1.104 and 1.744 in release 2.0) | own scripts |
+| cells | about 68,000 synthesized at 8 rows a cycle | the same | 68,401 synthesized; 69,518 placed with the spare and tie cells | sign-off |
+| outline, pins, LEF | 231.66 x 154.44 um, 35,400 to 36,700 um2 | release 2.0's LEF, byte for byte | 231.66 x 154.44 um, 35,777.6 um2; LEF equal to release 2.0's (and 1.2's) | sign-off (rebuilt) |
+| utilization | 53 to 55% | the same | 54.57% routed (cells 10,321 um2, macros 8,161 um2, taps) | sign-off and own script (53 to 55%) |
 | fan-out through buffers | at most 64 flops | the same | 9 flops worst | own script |
 | static IR drop, each rail | 3% | 3%, power at 1.1 GHz | 1.57% / 1.44% at 1.0 GHz; 1.67% / 1.54% at 1.1 GHz; about 1.72% with the macro estimates scaled by 1.1 (est.) | sign-off |
-| power (workload, TT) | | | 118.1 mW at 1.0 GHz, 126.1 mW at 1.1 GHz, of it 36.0 mW the macros' stated estimates (est.) | sign-off |
-| routing, LVS, electrical | clean | the same | 0 router violations; LVS passes (metal and vias traced to cell pins, the kit has no LVS deck); no slew, capacitance or fan-out miss; wire 471,436 um | sign-off |
+| power (workload, TT) | | | 118.2 mW at 1.0 GHz, 126.2 mW at 1.1 GHz, of it 36.0 mW the macros' stated estimates (est.) | sign-off |
+| routing, LVS, electrical | clean | the same | 0 router violations; LVS passes (metal and vias traced to cell pins, the kit has no LVS deck); no slew, capacitance or fan-out miss; wire 474,557 um | sign-off |
 | scan shift, four-state | every chain, no unknown control output | the same | 16 chains of 441 to 877 flops pass; 29 control outputs known | own scripts |
-| timing models against flat timing | within 5 ps, SS and FF | the same | within 2.4 ps | own script |
-| spare cells | about 1%, 60 groups, 36 um reach | the same | 720 spares and 60 ties in 60 groups; farthest logic cell from a free spare 34.0 um | own script |
+| timing models against flat timing | within 5 ps, SS and FF | the same | within 2.3 ps | own script |
+| spare cells | about 1%, 60 groups, 36 um reach | the same | 720 spares and 60 ties in 60 groups; farthest logic cell from a free spare 32.9 um | own script |
 
 ## Status
+
+Release 2.1 is run R9. A clean clone at b5fbe21, with `build/` linked to an
+empty folder and an empty HOME, built every stage from the RTL to the views
+at 909 ps in one pass, with no fault on the way. The LEF it wrote equals
+release 2.0's; the Liberty models were committed from it (1342a87), where
+`make signoff SIGNOFF_ARGS=--record` signed off both grades and passed the
+own checks. At the release commit c323c5d, on the same build,
+`signoff run --release` for each configuration printed SIGNOFF PASS with
+`signoff/pending` empty.
+
+Release 2.1 changed the following from 2.0.
+
+* DISCARDED (Interface specification, sections 5.3 and 6): a beat dropped
+  at the core_clk edge that coincides with R2 of cfg_rst_n was lost,
+  because the dropped-beat count was cleared by the synchronized cfg reset
+  in the cycle of the drop. The drop is now registered and counted a cycle
+  after its transfer, as the frame and error toggles count a status beat
+  (one flop, `rtl/rdec_input.sv`). The documented counting rules and
+  REVISION stay as they are; releases 2.0 and earlier do not count that one
+  beat. The new bench case `cfg_reset_drop` drops a beat one core_clk edge
+  before R2, at R2 and one edge after, from every 2-bit count, and reads
+  DISCARDED; with release 2.0's input unit put back it fails (DISCARDED
+  reads 0 where 1 is expected, record of R9).
+* Test-mode SDC: test_mode holds the SE pin of every clock gate at 1, and
+  OpenSTA then passes no clock edge through the gate. `flow/sdc/
+  rdec_capture.sdc` and `rdec_shift.sdc` now hold SE at 0 by case analysis,
+  with the reason beside it, so the flow's hold check and the delivered
+  `rdec_capture_{ss,ff}.sdc` and `rdec_shift_{ss,ff}.sdc`, written from
+  them, time every register behind a gate (28,377 timed hold endpoints in
+  capture mode at FF on R9's database, 24,526 without the setting). The
+  sign-off tool times those registers on its own, so its figures do not
+  move; it counts the two settings as exceptions (12, from 10).
+* Utilization check: `scripts/area_check.py` judges 53 to 55%, the
+  Specification's target (section 15.1), where it accepted 52 to 56%, and
+  `make own-checks-fail` shows it failing at 55.5%.
+* Hold margin: the hold ECO stage repairs every endpoint under 10 ps at FF
+  in func, capture and shift (Vt swaps, repair buffers, then a buffer at
+  the endpoint pin) and fails unless no endpoint of any mode is under 8 ps.
+  In R9 it swapped 669 cells to RVT and added one hold buffer (2 nets
+  rerouted); sign-off hold at FF is +8.3 ps in every mode (release 2.0:
+  +5.2 ps), on a scan input (u_rowgen.dp_segmask[19] to
+  u_rowgen.head_mask_q[17]), which no swap improved further.
+* Documents: the Interface specification states when s_llr_tready in IDLE
+  follows CTRL.enable, when the core sees the bit cleared by cfg_rst_n, the
+  acceptance decision's edge, one abort beat after several core resets, and
+  STATUS's window; the Integration notes refer to A3 and R3 of the
+  Interface specification, section 7.1; the Specification gives the
+  workload frame as 7,957 cycles.
 
 Release 2.0 is run R8. A clean clone, with `build/` linked to an empty
 folder and an empty HOME, built every stage from release 1.2's RTL to the
@@ -109,26 +175,32 @@ Release 2.0 changed the following from 1.2.
 
 The following items stay open.
 
-* Hold at FF is +5.2 ps in sign-off, on an input port path (scan_in[5] to
-  the scan input of u_rowgen.partition_q[58], func mode), and misses the
-  block's 8 ps margin by 2.8 ps. The flow's hold ECO swapped 243 cells and
-  found no swap for the last 10 endpoints under the margin; it adds buffers
-  only below 0 ps. A chip's flat analysis can read hold inside a block 4 to
-  6 ps worse than the block alone (the sign-off tool's notes,
-  `signoff help closing`), which +5.2 ps covers on the low side only. The
-  fix, delay cells on those endpoints in an ECO stage on 2.0's routed
-  database, is not made. No flat run of a chip has been made.
+* The bench case `cfg_reset_drop` is a thirteenth run of the bench, and the
+  design check allows twelve, which the locked cases fill. It therefore runs
+  as an extra bench of the same testbench (`signoff/rdec_common.toml`),
+  which the coverage and mutants checks run, with every run required to
+  pass, in CI and in `make signoff`; a run with `--release` leaves extra
+  benches out, so the release verdicts of R9 do not include it.
+* Setup at 1.1 GHz is +30.8 ps at SS (release 2.0: +52.6 ps), on
+  u_sequencer.iter_q[1] to u_llr_window.llrs_left_q[10], a control path;
+  its cause in the new layout was not analysed. No target depends on the
+  difference.
+* The hold ECO stage aims at 10 ps and fails under 8 ps; two scan-input
+  endpoints stayed between the two (worst +8.3 ps). A chip's flat analysis
+  can read hold inside a block 4 to 6 ps worse than the block alone (the
+  sign-off tool's notes, `signoff help closing`), which +8.3 ps covers. No
+  flat run of a chip has been made.
 * The locked limits hold the macros' power estimates of the 1.0 GHz block
   (design review, DR-28), and an included file cannot override them, so the
   1.1 GHz sign-off adds 36.0 mW for the macros and not about 39.6 mW. The
   drop with them scaled by 1.1 is an estimate by proportion (about 1.72%),
   not a run.
 * The abstract's obstructions are rebuilt from a fixed layer list (implant
-  layers of LVT and RVT, M1 to M7) so that the LEF equals release 1.2's byte
-  for byte; it therefore names no SLVT implant, where 61 SLVT cells lie
+  layers of LVT and RVT, M1 to M7) so that the LEF equals release 2.0's byte
+  for byte; it therefore names no SLVT implant, where 44 SLVT cells lie
   inside the block. A chip places nothing inside the block's outline, so
   nothing depends on those layers, but the LEF does not list them.
-* The tree builder took its 26 dummy load inverters from the SLVT library;
+* The tree builder took its 19 dummy load inverters from the SLVT library;
   they add leakage in the order of 0.001 mW and no function.
 * Two mutants of `rtl/rdec_check_unit.sv` survive the mutants check, which
   passes with 29 of 30 and 19 of 20 caught. Neither can change an output
@@ -144,15 +216,16 @@ The following items stay open.
   drop rest on that view and are estimates.
 * The spare flops are on no scan chain, so a fix that uses one leaves its
   cone untested, and the spares' own faults cannot be detected. The spares
-  are RVT, so a metal fix on 2.0 must keep the 1.1 GHz slack of every path it
+  are RVT, so a metal fix on 2.1 must keep the 1.1 GHz slack of every path it
   touches (Specification, section 15.4). No ATPG has been run.
-* The Liberty models were committed from R8's build after its view stage,
+* The Liberty models were committed from R9's build after its view stage,
   and the sign-off compared them with that build (the rebuilt check), as in
   the earlier releases.
 
-The RTL is frozen. Its last change, for release 1.2, has the design review
-finding DR-20 as its reason. Release 2.0 changes no RTL. A later RTL change
-needs a reason from a report, a review finding or a failing test.
+The RTL is frozen. Its last change, for release 2.1, has a failing test as
+its reason: the case `cfg_reset_drop`, which fails on release 2.0's input
+unit. A later RTL change needs a reason from a report, a review finding or a
+failing test.
 
 The planned size is about 68,000 synthesized cells at eight rows a cycle, the
 figure of the first synthesis, in place of the first estimate of 48,000 placed
@@ -192,7 +265,7 @@ own checks in `build/checks/` and the hand-off views in
 
 | target | what it does |
 |---|---|
-| `make signoff` | release 2.0 from an empty build: synthesis to the final database, GDS and views at 909 ps, then the sign-off of both grades side by side and the own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | release 2.1 from an empty build: synthesis to the final database, GDS and views at 909 ps, then the sign-off of both grades side by side and the own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make final`, `make views` | the flow to the final database and GDS, and the views, in `build/flow/` |
 | `make handoff` | the hand-off folder: GDS, LEF, Liberty at SS and FF (late and early), netlists, SPEF, SDC by mode and corner for the 1.0 GHz grade and the func SDC of the 1.1 GHz grade, the reference model and a manifest (`RUN=` names the run) |
 | `make own-checks` | scan shift and four-state simulation, clock trees, utilization, SLVT share, fan-out, spare cells and the timing models against flat timing |
@@ -204,9 +277,10 @@ own checks in `build/checks/` and the hand-off views in
 | `make place` | the flow through detailed placement |
 | `make vectors` | test cases from the model |
 
-A whole build of release 2.0 from an empty `build/` took about 52 minutes
-of stage time at 8 threads in run R8 (24 of them in detailed routing), and
-its sign-off of both grades with the own checks about 32 minutes more. Each
+A whole build of release 2.1 from an empty `build/` took about 39 minutes
+of stage time at 8 threads in run R9 (16 of them in detailed routing, 5 in
+the hold ECO), and its sign-off of both grades with the own checks about
+17 minutes more, on the machine of that run. Each
 make target builds the stages it needs. The committed LEF and Liberty views
 are in `views/`.
 
@@ -221,3 +295,4 @@ are in `views/`.
 | `views/` | LEF and Liberty of the signed-off block |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records, layout pictures |
+| `eco/` | release 1.2's metal-only ECO, kept for its commit (outside the build) |
