@@ -34,6 +34,7 @@ R8     411cda3    release 2.0, PASS   +52.6    0      +5.2    0         0      1
 P3     fff5124    power of R8 (d)     n/a      n/a    n/a     n/a       n/a    n/a          `p3_power.rst`
 E4     0ad017f    hold ECO on R8 (e)  +52.8    0      +10.0   n/a       0      n/a          `e4_hold_eco.rst`
 P4     1d33cc9    final, trial (f)    +69.3    0      +3.7    0         0      19,128       `p4_gated_trial.rst`
+R9     c323c5d    release 2.1, PASS   +30.8    0      +8.3    0         0      18,482       `r9_release.rst`
 =====  =========  ==================  =======  =====  ======  ========  =====  ===========  ==============
 
 (a) one global-routing estimate pass on the placed database, before any
@@ -107,3 +108,9 @@ P4 (f) built the clock-gated RTL of 1d33cc9 with the repair stage of
 ef9be41 to the final database at 909 ps; its slacks are the flow's on the
 final extraction (setup at SS, hold at FF) and its area the global route's.
 Its tree misses the skew limit (87.9 ps at SS routed).
+R9 built release 2.1 from an empty folder in a clean clone at b5fbe21 in one
+pass, committed its Liberty at 1342a87, was signed off with ``--record`` at
+1342a87 and with ``--release`` at c323c5d at both grades, in the same clone
+and build; it is the release run of 2.1. Its WNS is the 1.1 GHz grade's
+(+121.8 ps at 1.0 GHz), its slacks and area are the sign-off tool's, and its
+hold is the worst of every mode and corner (FF).
