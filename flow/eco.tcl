@@ -10,7 +10,8 @@
 #      slack leaves ECO_SWAP_SETUP_PS.
 #   2. Delay for every endpoint that the swaps left under the target, in this
 #      session's mode or in a test mode's list, and drivers upsized where the
-#      routed wires broke a slew or capacitance limit. Then legalization of
+#      routed wires broke a slew or capacitance limit (or, with no wider cell,
+#      their far loads split off onto a new buffer). Then legalization of
 #      new and resized cells alone, and an incremental route of the nets that
 #      they touch.
 
@@ -287,6 +288,62 @@ proc next_drive {master} {
     return $best
 }
 
+# A driver that is already the widest cell of its family keeps the near
+# half of its loads, and a buffer of its own cell, placed at the centre of the
+# far half, takes the rest; a lone load gets the buffer halfway along. Upsizing
+# cannot help there, and the slew of a long routed net with many loads can lie
+# far above its placement estimate.
+set splits {}
+proc split_far_loads {inst} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set master [$inst getMaster]
+    lassign [$inst getLocation] dx dy
+    foreach out [$inst getITerms] {
+        if {![$out isOutputSignal]} continue
+        set net [$out getNet]
+        if {$net eq "NULL"} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                lassign [[$iterm getInst] getLocation] x y
+            }
+            lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y \
+                [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+        if {[llength $loads] == 0} {
+            error "no stronger twin of [$master getName] for [$inst getName], and no load to split"
+        }
+        set loads [lsort -real -decreasing -index 0 $loads]
+        set far [lrange $loads 0 [expr {([llength $loads] + 1) / 2 - 1}]]
+        set sum_x 0.0
+        set sum_y 0.0
+        set pins {}
+        foreach load $far {
+            lassign $load distance x y name
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            lappend pins [get_pins $name]
+        }
+        set x [expr {$sum_x / [llength $far]}]
+        set y [expr {$sum_y / [llength $far]}]
+        if {[llength $loads] == 1} {
+            set x [expr {($x + $dx) / 2.0}]
+            set y [expr {($y + $dy) / 2.0}]
+        }
+        set name eco_split_[llength $::splits]
+        insert_buffer -buffer_cell [$master getName] -load_pins $pins \
+            -location [list [expr {$x / $units}] [expr {$y / $units}]] \
+            -buffer_name $name -net_name ${name}_net
+        set line [format "%-24s %-24s %-28s %3d of %3d loads  %s" $name [$inst getName] [$master getName] \
+            [llength $far] [llength $loads] [$net getName]]
+        lappend ::splits $line
+        puts "eco split: $line"
+    }
+}
+
 set needs [endpoint_needs]
 set slews [sta::max_slew_violation_count]
 set caps [sta::max_capacitance_violation_count]
@@ -346,11 +403,15 @@ if {[dict size $needs] > 0 || $slews > 0 || $caps > 0} {
         foreach inst [electrical_drivers] {
             set stronger [next_drive [$inst getMaster]]
             if {$stronger eq ""} {
-                error "no stronger twin of [[$inst getMaster] getName] for [$inst getName]"
+                split_far_loads $inst
+                continue
             }
             puts "eco upsize: [$inst getName] [[$inst getMaster] getName] -> [$stronger getName]"
             $inst swapMaster $stronger
         }
+        set out [open $reports/eco_splits.txt w]
+        puts $out [join $splits \n]
+        close $out
         sta::delays_invalid
         set needs [endpoint_needs]
         puts "eco: [dict size $needs] endpoints under $target ps after the upsizing"
