@@ -120,7 +120,7 @@ fails = "bench:run/test=window_five"
 
 [[fault]]
 patch = "tests/faults/gate_late_lane_bank.patch"
-fails = "bench:run/test=window_five"
+fails = "bench:run/test=rate_mix"
 
 [[fault]]
 patch = "tests/faults/gate_late_lane_control.patch"
