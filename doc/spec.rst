@@ -2038,7 +2038,13 @@ trial (run P4). After the tree is built, the tree stage therefore swaps
 every leaf driver within 12 ps of the latest arrival at SS for a BUFx16f
 and puts BUFx2 pads ahead of the driver of every leaf more than 40 ps early,
 which gave 40.0 ps of skew and 348.4 ps of insertion at SS on the tree
-stage of the same placement.
+stage of the same placement. On the placement of the whole build of run P5
+its three passes padded 727 of the 731 leaves with 2,962 buffers, while the
+latest arrival rose from 366.4 to 439.9 ps; routed, core_clk's insertion is
+418.0 ps and its skew over registers and macro clock pins 98.8 ps at SS,
+against 350 and 80 ps, and one leaf net of a check unit's gated clock spans
+its 24 flops over 100 um (92.2 ps of clock slew at TT, against 60 ps). The
+tree of the clock-gated RTL is not closed (``signoff/pending``).
 
 The enable path of a datapath gate runs from the sequencer's flag through
 one wire to the 27 enable flops (the reset synchronizer's output also
@@ -2072,8 +2078,8 @@ formal`` still proves both sequencer properties of section 13, with the
 sequencer's header gate read as a wire (``tests/formal/rdec_clock_gate_open.sv``),
 which only widens the behaviours proved. The faults
 below were checked with the bench built from a copy of the project with
-each patch applied, every run at 1,000 ps; the sign-off faults check has
-not been run on them. Faults planted on the new
+each patch applied, every run at 1,000 ps, and by the sign-off faults check
+at both grades in run P5. Faults planted on the new
 enables are listed below, each with the run that catches it. A gate that
 opens late misses the first edge of an iteration's first row, and a gate
 that follows the rows entering the datapath, not the rows in flight, closes
@@ -2084,7 +2090,7 @@ Fault                    What it breaks                                  Caught 
 =======================  ==============================================  ======================
 gate_late_rotate         rotate unit gates open a cycle late             bench, window_three run
 gate_late_check_unit     check unit gates open a cycle late              bench, window_five run
-gate_late_lane_bank      lane bank gates open a cycle late               bench, window_five run
+gate_late_lane_bank      lane bank gates open a cycle late               bench, rate_mix run
 gate_late_lane_control   lane flag gate opens a cycle late               bench, window_three run
 flight_late              dp_flight set a cycle late, every gate late     bench, window_three run
 gate_gap_rotate          rotate unit gates close with rows in flight     bench, event_parity run

@@ -35,6 +35,7 @@ P3     fff5124    power of R8 (d)     n/a      n/a    n/a     n/a       n/a    n
 E4     0ad017f    hold ECO on R8 (e)  +52.8    0      +10.0   n/a       0      n/a          `e4_hold_eco.rst`
 P4     1d33cc9    final, trial (f)    +69.3    0      +3.7    0         0      19,128       `p4_gated_trial.rst`
 R9     c323c5d    release 2.1, PASS   +30.8    0      +8.3    0         0      18,482       `r9_release.rst`
+P5     cbcc3b7    sign-off, OPEN (g)  +54.2    0      +9.0    0         0      19,260 (g)   `p5_signoff.rst`
 =====  =========  ==================  =======  =====  ======  ========  =====  ===========  ==============
 
 (a) one global-routing estimate pass on the placed database, before any
@@ -114,3 +115,11 @@ pass, committed its Liberty at 1342a87, was signed off with ``--record`` at
 and build; it is the release run of 2.1. Its WNS is the 1.1 GHz grade's
 (+121.8 ps at 1.0 GHz), its slacks and area are the sign-off tool's, and its
 hold is the worst of every mode and corner (FF).
+P5 (g) built the main line's clock-gated RTL (a1ffbd8, with the ECO stage
+of 54dbb17) to the views with ``make signoff``, and was signed off with
+``--record`` at 37e4675 on that build: SIGNOFF OPEN at both grades, with
+the clock slew of 27 pins at TT pending, and the own clock and area checks
+failing. Its WNS is the 1.1 GHz grade's (+145.2 ps at 1.0 GHz), its slacks
+are the sign-off tool's, its hold is the worst of every mode and corner
+(FF), and its area is cells and macros (11,099.5 and about 8,161 um2). It is
+not a release.

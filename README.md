@@ -252,14 +252,32 @@ neither a release nor signed off. What is there besides release 2.1:
 * Flow: the repair stage moves each datapath gate to the centre of its
   flops, and each macro's gate takes the place of its clock buffer in the
   tree stage. Run E4 tried release 2.1's hold ECO stage on release 2.0's
-  route first (+10.0 ps at FF, from +5.2).
+  route first (+10.0 ps at FF, from +5.2). Where a routed slew violation
+  sits on a driver that is already the widest cell of its family, the hold
+  ECO stage moves the far half of its loads onto a new buffer of the same
+  cell (`flow/eco.tcl`, list in `build/flow/eco/eco_splits.txt`).
+* `make signoff` on the main branch builds the gated RTL from an empty
+  build and signs it off at both grades (run P5, record
+  `runs/p5_signoff.rst`, whose figures `runs/signoff.csv` holds): each
+  prints SIGNOFF OPEN, not signed off, and the own clock and area checks
+  fail, so the command ends with exit 2. Its misses, each a row of
+  `signoff/pending` with its figure: clock slew of 92.2 ps at TT against
+  60 ps on 27 clock pins, one leaf net whose 24 flops span 100 um (sign-off
+  clocks check, both grades); core_clk insertion 418.0 ps and cfg_clk
+  389.4 ps at SS routed against 350 ps, and core_clk skew over registers
+  and macro clock pins 98.8 ps at SS against 80 ps (own clock check; TT and
+  FF pass); utilization 56.85% against 53 to 55% (own area check). The
+  rest passes: setup +145.2 ps at 1.0 GHz and +54.2 ps at 1.1 GHz, hold
+  +9.0 ps, power 120.15 / 128.36 mW, and every other own check.
 * Open: with the gates, the stock tree missed its limits (run P4: core_clk
-  skew 87.9 ps at SS routed, against 50). The tree stage now upsizes the
-  latest leaf drivers and pads the early leaves, which reads 40.0 ps of skew
-  and 348.4 ps of insertion at SS on the gated placement, but has not yet
-  been routed. Hold buffers are about twice release 2.0's (11,051) and take
-  utilization to 56%, over the 53 to 55% target. No layout of the gated RTL
-  is closed or signed off, so no release of it is built. On P4's unclosed
+  skew 87.9 ps at SS routed, against 50). The tree stage upsizes the latest
+  leaf drivers and pads the early leaves, which read 40.0 ps of skew and
+  348.4 ps of insertion at SS on P4's placement; on P5's placement its three
+  passes padded 727 of 731 leaves with 2,962 buffers while the latest
+  arrival rose from 366.4 to 439.9 ps, which was not analysed further. Hold
+  buffers are more than twice release 2.0's (12,732 after the tree in P5)
+  and take utilization over the 53 to 55% target. No layout of the gated
+  RTL is closed or signed off, so no release of it is built. On P4's unclosed
   layout `make power` reads idle logic power 20.8 mW (P3: 59.0, target at
   most 23.6) and full-load logic power 81.1 mW (P3: 81.9, target at most
   73.9): the full-load target is missed by this first attempt, because the
@@ -333,7 +351,7 @@ are in `views/`.
 | `flow/` | synthesis, floorplan, power grid, scan, placement, spare cells, clock tree, routing, hold ECO and view stages; SDC by mode in `flow/sdc/` |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations of the two grades, their shared settings, locked limits, pending items |
-| `views/` | LEF and Liberty of the signed-off block |
+| `views/` | LEF and Liberty of the block that the commit builds, rebuilt and compared by the sign-off (at a release commit, the signed-off release's) |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records, layout pictures |
 | `eco/` | release 1.2's metal-only ECO, kept for its commit (outside the build) |
