@@ -121,5 +121,7 @@ of 54dbb17) to the views with ``make signoff``, and was signed off with
 the clock slew of 27 pins at TT pending, and the own clock and area checks
 failing. Its WNS is the 1.1 GHz grade's (+145.2 ps at 1.0 GHz), its slacks
 are the sign-off tool's, its hold is the worst of every mode and corner
-(FF), and its area is cells and macros (11,099.5 and about 8,161 um2). It is
-not a release.
+(FF), and its area is cells and macros (11,099.5 and about 8,161 um2). A
+clean clone at 54dbb17 repeated it with ``make signoff`` in one pass, signed
+off at 80174a6 with the same figures (record 18 of 18). It is not a
+release.

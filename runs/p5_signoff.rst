@@ -25,9 +25,13 @@ bench run that does not catch its fault), record (the rows were release
 build; its rows of ``runs/signoff.csv`` are cbcc3b7. ``make own-checks`` ran
 on the same build.
 
-A clean clone at 54dbb17 with an empty HOME (``make signoff``, 8 threads)
-wrote the same tree stage (2,962 pad buffers, arrival 381.4 to 439.9 ps at
-SS) and the same global route (setup +24.6 ps, hold -1.0 ps at FF) as P5.
+A clean clone at 54dbb17, with ``build/`` linked to a new, empty folder
+under /var/cache and an empty HOME, ran ``make signoff`` at 8 threads in one
+pass, moved to the later commits (none of them an input of a flow stage)
+before its sign-off step, and so signed off at 80174a6. It wrote the same
+tree stage (2,962 pad buffers, arrival 381.4 to 439.9 ps at SS), global
+route (setup +24.6 ps, hold -1.0 ps at FF) and ECO (the same 955 swaps, the
+same split, 8 hold buffers, 18 nets) as P5, and the same sign-off figures.
 
 Verdicts
 ========
@@ -43,7 +47,11 @@ Verdicts
            fail slew/capture/TT: (the same)
            fail slew/shift/TT: (the same)
 
-   own checks:
+   clean clone, make signoff at 80174a6 (sign-off and own checks):
+   SIGNOFF OPEN rdec (not signed off): 30 passed; open: clocks; not applicable: frozen, antenna, levels
+   SIGNOFF OPEN rdec_1g1 (not signed off): 30 passed; open: clocks; not applicable: frozen, antenna, levels
+
+   own checks (both builds print the same lines):
    scan_shift_sim: PASS 16 chains, 13617 flops, lengths 441 to 879, 975 shifts
    four_state_sim: PASS 29 control outputs, cycles 9 to 200 after reset release known
    clock_check: FAIL SS rdec_final.odb (routed): core_clk insertion 418.0 ps skew 98.8 ps, cfg_clk insertion 389.4 ps skew 12.4 ps: core_clk insertion over 350 ps; core_clk skew over 80 ps; cfg_clk insertion over 350 ps
@@ -58,7 +66,10 @@ Verdicts
 The placed tree's clock check (the tree stage's database) fails at SS too:
 core_clk insertion 440.0 ps, skew 102.1 ps. ``make signoff`` therefore ends
 with SIGNOFF OPEN at both grades and a failed own-check step (exit 2): the
-clock and area checks fail, every other check passes. Each miss is a row of
+clock and area checks fail, every other check passes. In the clean clone
+the record check found all 18 figures within 2% of the rows of cbcc3b7; the
+sign-off of each grade took about 23 minutes beside the other, at 7 cores
+each. Each miss is a row of
 ``signoff/pending`` with its figure; no limit was changed.
 
 ECO stage
@@ -136,8 +147,7 @@ flops read 105.6 ps.
 Not checked
 ===========
 
-The clean clone's run past global route and its sign-off are not part of
-this record. No ATPG, no flat chip timing. Power by load (``make power``)
+No ATPG, no flat chip timing. Power by load (``make power``)
 was not run on this layout.
 
 Layout picture: ``p5_routed.png``.

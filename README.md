@@ -268,7 +268,9 @@ neither a release nor signed off. What is there besides release 2.1:
   and macro clock pins 98.8 ps at SS against 80 ps (own clock check; TT and
   FF pass); utilization 56.85% against 53 to 55% (own area check). The
   rest passes: setup +145.2 ps at 1.0 GHz and +54.2 ps at 1.1 GHz, hold
-  +9.0 ps, power 120.15 / 128.36 mW, and every other own check.
+  +9.0 ps, power 120.15 / 128.36 mW, and every other own check. A clean
+  clone with an empty HOME repeated the run in one pass to the same
+  figures.
 * Open: with the gates, the stock tree missed its limits (run P4: core_clk
   skew 87.9 ps at SS routed, against 50). The tree stage upsizes the latest
   leaf drivers and pads the early leaves, which read 40.0 ps of skew and
