@@ -571,7 +571,10 @@ leakage (section 5.2) and the static drop (section 5.3).
 
 Copies of ``rdec.lef`` and the four Liberty files are kept in the
 repository under ``views/``, so that the chip can be floorplanned and timed
-without a build.
+without a build. They are the views of the layout that the commit builds,
+so a chip takes them from a release's commit: on the main branch after
+release 2.1 they are those of run P5's clock-gated layout, which is not
+signed off.
 
 7.2 Timing-model check
 ----------------------
